@@ -1,0 +1,337 @@
+Giau-GRE interface
+==================
+
+Giau-GRE is programmed through a 64-bit command stream on ``fab_clk`` and moves
+all its data through one AXI4 manager port on ``clk``. You write the base
+registers, send a job packet, and receive one response for every packet. This
+page gives what you see at the ports. The internal structure is in the
+specification.
+
+Ports
+-----
+
+All ports of ``giau_gre``. Bus bits of the AXI4 port are placed on the south
+edge in the order of the pin-order file (``flow/pins/pin_order.tcl``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     -
+     - Engine clock, 800 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - Engine reset and AXI4 interface reset, active low
+   * - ``fab_clk``
+     - in
+     - 1
+     -
+     - Fabric clock of the command stream, 600 MHz, asynchronous to ``clk``
+   * - ``fab_rst_n``
+     - in
+     - 1
+     - async
+     - Command stream reset, active low
+   * - ``cmd_valid``, ``cmd_ready``, ``cmd_data[63:0]``
+     - in, out, in
+     - 66
+     - fab_clk
+     - Command words, valid/ready
+   * - ``rsp_valid``, ``rsp_ready``, ``rsp_data[63:0]``
+     - out, in, out
+     - 66
+     - fab_clk
+     - Response words, valid/ready
+   * - ``m_axi_ar*``
+     - out (``arready`` in)
+     - 65
+     - clk
+     - Read address: ``arid[5:0]``, ``araddr[31:0]``, ``arlen[7:0]``,
+       ``arsize[2:0]``, ``arburst[1:0]``, ``arlock``, ``arcache[3:0]``,
+       ``arprot[2:0]``, ``arqos[3:0]``, ``arvalid``, ``arready``
+   * - ``m_axi_r*``
+     - in (``rready`` out)
+     - 267
+     - clk
+     - Read data: ``rid[5:0]``, ``rdata[255:0]``, ``rresp[1:0]``,
+       ``rlast``, ``rvalid``, ``rready``
+   * - ``m_axi_aw*``
+     - out (``awready`` in)
+     - 65
+     - clk
+     - Write address, the same fields as AR
+   * - ``m_axi_w*``
+     - out (``wready`` in)
+     - 291
+     - clk
+     - Write data: ``wdata[255:0]``, ``wstrb[31:0]``, ``wlast``,
+       ``wvalid``, ``wready``
+   * - ``m_axi_b*``
+     - in (``bready`` out)
+     - 10
+     - clk
+     - Write response: ``bid[5:0]``, ``bresp[1:0]``, ``bvalid``, ``bready``
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 2
+     -
+     - Scan shift enable and test mode, both 0 in functional use
+   * - ``scan_in[23:0]``, ``scan_out[23:0]``
+     - in, out
+     - 48
+     - clk, fab_clk
+     - Scan chains. Chain 23 is on ``fab_clk``, every other chain on ``clk``
+
+AXI4 usage
+----------
+
+Every read is an INCR burst of 32-byte beats (``arsize`` = 5, ``arburst`` =
+1). ``arlock``, ``arcache``, ``arprot`` and ``arqos`` are driven 0. The write
+port uses the same fixed fields.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Transfer
+     - Burst
+     - IDs
+     - Address
+   * - Feature row read
+     - 4 beats (``arlen`` = 3), one aligned 128-byte block
+     - any of 0 to 63, never reused while outstanding
+     - ``feature_base + index * 128`` modulo 2^32
+   * - Structure read (row pointers, indices, weights)
+     - 1 to 4 beats, aligned beats, never across a 4 KB boundary
+     - shared with feature reads
+     - inside the array, see below
+   * - Output row write
+     - 4 beats (``awlen`` = 3), all strobes set
+     - always 0
+     - ``output_base + destination * 128`` modulo 2^32
+
+``rready`` and ``bready`` are driven from skid buffers. The engine accepts
+read beats of different IDs in any interleaving allowed by AXI4. ``rresp``
+values other than OKAY are accumulated as if OKAY and mark the job with the
+read error status. ``bresp`` values other than OKAY mark the job with the
+write error status.
+
+Command packets
+---------------
+
+A packet is a header word, optionally followed by payload words. The header
+gives the payload length, so the engine can always find the start of the next
+packet.
+
+.. list-table:: Header word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 63:60
+     - Opcode: 1 write register, 2 read register, 3 job
+   * - 59:56
+     - Payload words that follow the header (0 to 15)
+   * - 55:48
+     - Tag, returned in the response
+   * - 47:40
+     - Reserved, write 0
+   * - 39:32
+     - Register index (write and read)
+   * - 31:0
+     - Register value (write)
+
+.. list-table:: Packets
+   :header-rows: 1
+
+   * - Opcode
+     - Payload
+     - Action
+   * - 1 write
+     - 0 words
+     - Writes the register. Answered with status 0, or an error status
+   * - 2 read
+     - 0 words
+     - Answered with the register value in the response
+   * - 3 job
+     - 1 word: bits 31:0 first destination, bits 63:32 destination count
+     - Queues a job. Answered once, when the job has finished
+
+A packet whose opcode is not 1, 2 or 3, or whose payload length differs from
+the table, is consumed in full (header and the stated payload) and answered
+with status 3.
+
+Response word
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 63:60
+     - Opcode of the packet answered
+   * - 59:56
+     - Status: 0 OK, 1 unknown or read-only register, 2 misaligned base,
+       3 bad opcode or length, 5 read error on AXI4, 6 write error on AXI4,
+       7 decreasing row pointer
+   * - 55:48
+     - Tag of the packet answered
+   * - 31:0
+     - Read value (read), or the number of output rows written (job)
+
+Responses leave in the order in which their packets finished. A job's
+response comes after its last write response (B) has been received.
+
+Registers
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Index
+     - Name
+     - Access
+     - Reset
+     - Description
+   * - 0x00
+     - ``ID``
+     - R
+     - 0x47524501
+     - Identification
+   * - 0x01
+     - ``ROWPTR_BASE``
+     - RW
+     - 0
+     - Byte address of the row pointer array, bits 4:0 must be 0
+   * - 0x02
+     - ``INDEX_BASE``
+     - RW
+     - 0
+     - Byte address of the neighbor index array, bits 4:0 must be 0
+   * - 0x03
+     - ``WEIGHT_BASE``
+     - RW
+     - 0
+     - Byte address of the edge weight array, bits 4:0 must be 0
+   * - 0x04
+     - ``FEATURE_BASE``
+     - RW
+     - 0
+     - Byte address of feature row 0, bits 6:0 must be 0
+   * - 0x05
+     - ``OUTPUT_BASE``
+     - RW
+     - 0
+     - Byte address of output row 0, bits 6:0 must be 0
+   * - 0x08
+     - ``STATUS``
+     - R
+     - 0
+     - Bits 31:24 jobs finished (modulo 256), bits 23:16 tag of the last
+       finished job, bits 11:8 its status, bit 1 a job is queued, bit 0 a
+       job is running
+   * - 0x09
+     - ``ROWS``
+     - R
+     - 0
+     - Output rows written since reset
+
+A write of a base register with nonzero low bits leaves the register
+unchanged and is answered with status 2. A write of index 0x00, 0x08, 0x09
+or of an unused index is answered with status 1, and a read of an unused
+index also with status 1 and value 0. ``STATUS`` and ``ROWS`` are in the
+``clk`` domain and are reset only by ``rst_n``.
+
+Graph layout in memory
+----------------------
+
+The graph is in compressed-sparse-column form. For a job with first
+destination ``D`` and count ``N``:
+
+* The row pointer array holds 32-bit words. Destination ``d`` owns edges
+  ``rowptr[d]`` to ``rowptr[d+1] - 1``. The engine reads ``rowptr[D]`` to
+  ``rowptr[D+N]``.
+* The index array holds a 32-bit neighbor index for each edge, at
+  ``INDEX_BASE + 4 * e``.
+* The weight array holds a BF16 weight for each edge, at
+  ``WEIGHT_BASE + 2 * e``.
+* Feature row ``i`` is 64 BF16 values at ``FEATURE_BASE + 128 * i``. Element
+  ``j`` is at byte offset ``2 * j``.
+
+For each destination the engine computes
+
+    ``out[d][j] = BF16( sum over edges e of d, in return order, of w[e] * x[idx[e]][j] )``
+
+with the arithmetic rules of the specification, and writes the row to
+``OUTPUT_BASE + 128 * d``. A destination with no edges is written as 64
+positive zeros. Every destination of a job is written exactly once. Rows are
+written in the order in which destinations finish, not in index order.
+
+A row pointer pair with ``rowptr[d+1] < rowptr[d]`` gives destination ``d``
+no edges, and the job ends with status 7.
+
+Ordering
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests that meet
+     - Outcome
+   * - Register write, then a job packet, in stream order
+     - The job uses the new value. Each job copies every base register when
+       its packet is accepted, so later writes affect only later jobs
+   * - Two queued jobs, the second reading the first's output
+     - The second job issues no read until the first job's last write
+       response has been received. Jobs run one at a time, in stream order
+   * - A job's own feature reads and its output writes to one address
+     - The order is free. The engine gives no ordering between them
+   * - Two rows for one destination returned interleaved on R
+     - Both are accumulated. The order of the FP32 additions is the order in
+       which the beats are accepted on R
+   * - A register read while a job runs
+     - Answered at once with the current value
+
+Resets
+------
+
+Both clocks must run during any reset. Each reset must stay asserted for at
+least 16 ``fab_clk`` cycles (26.7 ns), which covers both synchronizers and
+the clearing of the crossing FIFOs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - What it clears
+     - What you see
+   * - ``rst_n`` alone
+     - Every ``clk`` flop, and the ``fab_clk`` halves of both crossing FIFOs
+     - Jobs in flight and queued are lost, with no response. The AXI4
+       controller must be reset with it. ``cmd_ready`` is low during the
+       reset. Words of a command packet that was cut by the reset are
+       accepted and discarded after it, so the next packet starts cleanly
+   * - ``fab_rst_n`` alone
+     - Every ``fab_clk`` flop, and the ``clk`` halves of both crossing FIFOs
+       and the packet parser
+     - A partly received packet is dropped. A running or queued job
+       continues. Every response not yet taken on ``rsp`` is discarded,
+       completions included. A job that finishes after the reset sends its
+       response as usual. ``STATUS`` tells you which jobs finished
+   * - Both
+     - Everything
+     - As after power-up
+
+No port accepts a transfer while the logic behind it is in reset:
+``cmd_ready`` and ``rsp_valid`` are low from the cycle after either reset is
+asserted, and ``rready``, ``bready``, ``arvalid``, ``awvalid`` and ``wvalid``
+are low while ``rst_n`` is asserted.

@@ -1,0 +1,26 @@
+// Single-port RAM, fakeram7_64x256
+module gre_ram_64x256 (
+  input  logic             clk,
+  input  logic             rd_en,
+  input  logic             wr_en,
+  input  logic [5:0]   addr,
+  input  logic [255:0] wdata,
+  output logic [255:0] rdata
+);
+
+  fakeram7_64x256 u_macro (
+    .clk     (clk),
+    .ce_in   (rd_en | wr_en),
+    .we_in   (wr_en),
+    .addr_in (addr),
+    .wd_in   (wdata),
+    .rd_out  (rdata)
+  );
+
+  // Check one access per cycle
+  always_ff @(posedge clk) begin
+    assert (!(rd_en && wr_en))
+      else $error("gre_ram_64x256: read and write in one cycle");
+  end
+
+endmodule
