@@ -118,11 +118,26 @@ port uses the same fixed fields.
      - always 0
      - ``output_base + destination * 128`` modulo 2^32
 
-``rready`` and ``bready`` are driven from skid buffers. The engine accepts
-read beats of different IDs in any interleaving allowed by AXI4. ``rresp``
-values other than OKAY are accumulated as if OKAY and mark the job with the
-read error status. ``bresp`` values other than OKAY mark the job with the
-write error status.
+Up to 64 reads can be outstanding. An ID is free again only some cycles after the last beat of its burst
+has been accepted. The engine accepts read beats of different IDs in any
+interleaving allowed by AXI4. It relies on the subordinate to return exactly
+``arlen + 1`` beats for each AR, with RLAST on the last, and only for IDs
+that are outstanding.
+
+``rready`` is registered and can fall in any cycle. It falls when the engine
+holds beats back for its accumulator banks, and it stays low while an
+eviction read has waited 8 cycles for a free cycle in the pipeline. ``bready``
+is high whenever the engine is out of reset, because write responses are only
+counted. ``bid`` is ignored.
+
+The engine never waits for ``awready`` before it drives W. A row's W beats
+can come before, with or after its AW, and W rows follow the AW order, which
+is the order in which destinations finish. ``arvalid``, ``awvalid`` and
+``wvalid`` stay high with a stable payload until the handshake.
+
+An ``rresp`` value other than OKAY marks the running job with status 5, and
+the beat's data is used as if the response were OKAY. A ``bresp`` value other
+than OKAY marks the running job with status 6.
 
 Command packets
 ---------------
@@ -143,11 +158,11 @@ packet.
    * - 55:48
      - Tag, returned in the response
    * - 47:40
-     - Reserved, write 0
+     - Reserved, write 0. The engine ignores them
    * - 39:32
-     - Register index (write and read)
+     - Register index (write and read), ignored otherwise
    * - 31:0
-     - Register value (write)
+     - Register value (write), ignored otherwise
 
 .. list-table:: Packets
    :header-rows: 1
@@ -167,7 +182,11 @@ packet.
 
 A packet whose opcode is not 1, 2 or 3, or whose payload length differs from
 the table, is consumed in full (header and the stated payload) and answered
-with status 3.
+with status 3 when its last word is taken.
+
+Up to two jobs wait in the job queue besides the running one. A third job
+packet is held at its payload word until a queued job starts, so ``cmd_ready``
+falls once the command FIFO fills, and packets behind it wait too.
 
 Response word
 -------------
@@ -185,11 +204,25 @@ Response word
        7 decreasing row pointer
    * - 55:48
      - Tag of the packet answered
+   * - 47:32
+     - 0
    * - 31:0
-     - Read value (read), or the number of output rows written (job)
+     - Read value (read), the number of write responses received for the
+       job (job), or 0 (write, and every packet answered with status 1 to 3)
 
-Responses leave in the order in which their packets finished. A job's
-response comes after its last write response (B) has been received.
+Responses leave in the order in which their packets finished. When a job
+finishes in the same cycle in which a packet is answered, the job's response
+goes first. The engine holds at most four responses in the crossing to
+``fab_clk`` and one on ``rsp_data``. If you stop taking responses, the engine
+stops answering packets and starts no new job until there is room again.
+
+A job finishes when it has received one write response (B) for each of its
+destinations, so its response always carries the destination count. A job
+of count 0 reads and writes nothing and is answered as soon as it starts,
+with status 0 and value 0. The status of a job is the highest error seen
+while it ran: 7 over 6 over 5. A job starts only after the previous job's
+response has been sent to the response FIFO, or dropped by a reset of that
+FIFO.
 
 Registers
 ---------
@@ -237,19 +270,25 @@ Registers
      - R
      - 0
      - Bits 31:24 jobs finished (modulo 256), bits 23:16 tag of the last
-       finished job, bits 11:8 its status, bit 1 a job is queued, bit 0 a
-       job is running
+       finished job, bits 11:8 its status, bit 1 a job is waiting in the
+       queue, bit 0 a job is running. Other bits are 0
    * - 0x09
      - ``ROWS``
      - R
      - 0
-     - Output rows written since reset
+     - Write responses (B) received since ``rst_n``, modulo 2^32, one for
+       each output row written
 
 A write of a base register with nonzero low bits leaves the register
 unchanged and is answered with status 2. A write of index 0x00, 0x08, 0x09
 or of an unused index is answered with status 1, and a read of an unused
-index also with status 1 and value 0. ``STATUS`` and ``ROWS`` are in the
-``clk`` domain and are reset only by ``rst_n``.
+index also with status 1 and value 0. A read of a base register returns
+its address with the low bits 0. ``STATUS`` and ``ROWS`` are in the ``clk``
+domain and are reset only by ``rst_n``.
+
+A job counts as running from the cycle after the engine takes it from the
+queue until its last write response. It counts as finished in ``STATUS`` at
+that point, even when its response is later dropped by ``fab_rst_n``.
 
 Graph layout in memory
 ----------------------
@@ -267,6 +306,9 @@ destination ``D`` and count ``N``:
 * Feature row ``i`` is 64 BF16 values at ``FEATURE_BASE + 128 * i``. Element
   ``j`` is at byte offset ``2 * j``.
 
+Every address is taken modulo 2^32, so only bits 24:0 of a neighbor index or
+a destination number affect a row address.
+
 For each destination the engine computes
 
     ``out[d][j] = BF16( sum over edges e of d, in return order, of w[e] * x[idx[e]][j] )``
@@ -277,7 +319,9 @@ positive zeros. Every destination of a job is written exactly once. Rows are
 written in the order in which destinations finish, not in index order.
 
 A row pointer pair with ``rowptr[d+1] < rowptr[d]`` gives destination ``d``
-no edges, and the job ends with status 7.
+no edges, so it is written as zeros, and the job ends with status 7. Every
+other destination of the job is handled as usual, with its edges taken from
+its own row pointers.
 
 Ordering
 --------
@@ -299,14 +343,15 @@ Ordering
      - Both are accumulated. The order of the FP32 additions is the order in
        which the beats are accepted on R
    * - A register read while a job runs
-     - Answered at once with the current value
+     - Answered at once with the current value, unless a job packet ahead of
+       it waits for room in the job queue
 
 Resets
 ------
 
 Both clocks must run during any reset. Each reset must stay asserted for at
 least 16 ``fab_clk`` cycles (26.7 ns), which covers both synchronizers and
-the clearing of the crossing FIFOs.
+the clearing of the crossing FIFOs. The specification derives this length.
 
 .. list-table::
    :header-rows: 1
@@ -315,23 +360,38 @@ the clearing of the crossing FIFOs.
      - What it clears
      - What you see
    * - ``rst_n`` alone
-     - Every ``clk`` flop, and the ``fab_clk`` halves of both crossing FIFOs
-     - Jobs in flight and queued are lost, with no response. The AXI4
-       controller must be reset with it. ``cmd_ready`` is low during the
-       reset. Words of a command packet that was cut by the reset are
-       accepted and discarded after it, so the next packet starts cleanly
+     - Every ``clk`` control flop, and both halves of both crossing FIFOs
+     - Running and queued jobs are lost with no response, and the base
+       registers, ``STATUS`` and ``ROWS`` return to 0. Command words not
+       yet parsed and responses not yet taken on ``rsp`` are discarded. The
+       AXI4 controller must be reset with it. Words of a command packet cut
+       by the reset are accepted and discarded after it, so the next packet
+       starts cleanly
    * - ``fab_rst_n`` alone
-     - Every ``fab_clk`` flop, and the ``clk`` halves of both crossing FIFOs
+     - Every ``fab_clk`` control flop, both halves of both crossing FIFOs,
        and the packet parser
-     - A partly received packet is dropped. A running or queued job
-       continues. Every response not yet taken on ``rsp`` is discarded,
-       completions included. A job that finishes after the reset sends its
+     - A partly received packet is dropped, and the first word taken
+       after the reset is a header. A running or queued job
+       continues. Every response not yet taken on ``rsp`` is discarded, and
+       so is every response produced while the response FIFO is held in
+       reset, completions included. A job that finishes after that sends its
        response as usual. ``STATUS`` tells you which jobs finished
    * - Both
      - Everything
      - As after power-up
 
-No port accepts a transfer while the logic behind it is in reset:
-``cmd_ready`` and ``rsp_valid`` are low from the cycle after either reset is
-asserted, and ``rready``, ``bready``, ``arvalid``, ``awvalid`` and ``wvalid``
-are low while ``rst_n`` is asserted.
+No port accepts a transfer while the logic behind it is in reset.
+``cmd_ready`` and ``rsp_valid`` fall at the first ``fab_clk`` edge after
+either reset asserts. ``arvalid``, ``awvalid``, ``wvalid``, ``rready`` and
+``bready`` fall at the first ``clk`` edge after ``rst_n`` asserts, and
+``fab_rst_n`` does not affect them. A transfer whose valid and ready were both
+high at that first edge completes. A command word taken there counts as part
+of its packet, and an AXI4 beat taken there is discarded. Every one of these
+outputs is undefined until that first edge, so at power-up both clocks must
+run while the resets are asserted.
+After a release the ready and valid outputs rise again within a few cycles,
+and you must wait for them.
+
+The response FIFO is held in reset from ``fab_rst_n`` asserting until up to
+four ``clk`` cycles after it is released, while the reset crosses into
+``clk``. A response produced in that time is dropped.

@@ -1,0 +1,168 @@
+Design review
+=============
+
+The plan was reviewed before design work against the requirements alone, with
+worked cases for ordinary operation, for limits, errors and mode changes, and
+for the budgets. A second reading of the plan added cases R1 to R6. Cases A1 to
+A4 came up while the partition interfaces were fixed. Each row gives the
+failing case, its severity, the fix, and the test or run that covers it.
+Testbench runs are named by their ``+test`` value.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR1
+     - With wready registered at the pin, the W register cannot tell that
+       beat D0 was taken, so it sends D0 twice or withdraws it (AR and AW
+       alike)
+     - serious
+     - arready, awready and wready drive the load enables of their own
+       group's output registers. Other inputs stay registered at the pin
+     - ``backpressure`` with AXI4 protocol assertions
+   * - DR2
+     - A completion pushed into the response FIFO is lost or delivered
+       depending on the cycle in which fab_rst_n arrives
+     - serious
+     - fab_rst_n discards every response not yet taken. ``STATUS`` in the
+       clk domain, not reset by fab_rst_n, tells which jobs finished
+     - ``reset_fab`` (cycles 0 to 8 after a push, and rsp_ready held low)
+   * - DR3
+     - An 8-bit exponent sum wraps: 0x7F00 x 0x7F00 gives 0.25, 0x0080 x
+       0x0080 gives 16
+     - serious
+     - Exponent with two extra bits, overflow to infinity, underflow and
+       denormals to zero, IEEE NaN and infinity with one canonical NaN
+     - ``arith`` against the reference model's vectors
+   * - DR4
+     - Interleaved beats of four IDs all read bank 0 within four cycles, and
+       a second burst's beats collide with the first on banks 1 to 3. A tag
+       read per beat needs 5 accesses in 4 cycles
+     - serious
+     - Bank scheduler at the R input holds a beat on a port or word
+       conflict. Tags are read on the first beat and held per ID in flops
+     - ``interleave``, SRAM wrapper assertions, pipeline model
+   * - DR5
+     - A feature base of 0x0FC0 crosses 4 KB, 0x10 reads 112 bytes, and an
+       output base of 0xFFFFFFC0 runs past 2^32
+     - serious
+     - Bases hold bits 31:7 and a write with nonzero low bits is answered
+       with status 2. Structure reads are aligned and split at 4 KB
+     - ``errors``, protocol assertions on AR and AW
+   * - DR6
+     - The kit's SRAM models OR new data into the old word and drive X when
+       idle
+     - serious
+     - Own models for all four macro types: overwrite, hold read data,
+       defined read during write
+     - ``degrees`` (degree 2), every run
+   * - DR7
+     - A slot retired at tag lookup is evicted before its last writes, and a
+       degree-1 destination evicts the previous occupant's sum
+     - serious
+     - Decrement on a row's last beat, eviction reads behind the slot's last
+       beat, first-touch bits cleared at allocation, slot freed after its
+       evictions pass the lookup
+     - ``degrees``, message model
+   * - DR8
+     - Write-back on the same bus caps throughput at 89.98% at mean degree
+       16
+     - serious
+     - Independent R and W channels in the sustained run, mean degree 24,
+       ceiling 95.4%. The shared-bus ceiling of 91.8% is stated
+     - ``workload`` (FIGURE throughput_pct), ``sharedbus``
+   * - DR9
+     - Three lanes need two cycles a beat because a bank word has no write
+       mask
+     - moderate
+     - LANES is 4 or 2. Four are built
+     - first synthesis cell counts, ``workload``
+   * - DR10
+     - With port registers next to their pins, the ECO sends 712 nets across
+       x = 216 in a 12 um band
+     - serious
+     - W, AR and AW port registers stand in the middle of the band in both
+       revisions
+     - pin-move trial on a copy of the placed top, with global routing
+   * - DR11
+     - The top's registers sat 300 ps ahead of the partitions' registers
+     - serious
+     - Top registers balanced to 500 to 595 ps, partitions at 550 plus or
+       minus 50 ps
+     - flat timing and skew over all registers after the top's tree
+   * - DR12
+     - With scan_en held at 1 the flow sees gated registers unclocked in
+       shift and repairs no shift hold
+     - serious
+     - The flow's SDC leaves scan_en free. Only sign-off SDCs hold it
+     - ``signoff run --only timing``, shift hold at the fast corner
+   * - R1
+     - Sign-off shift mode holds scan_en at 1, so flops behind clock gates
+       get no setup or hold check on their scan inputs
+     - serious
+     - A flat timing script of the project times shift with scan_en free at
+       both corners and fails on a scan flop with no clock
+     - flat shift timing script (not built yet, listed open)
+   * - R2
+     - After rst_n alone, the rest of a command packet cut by the reset is
+       parsed as a new header
+     - serious
+     - The fab_clk side tracks packet boundaries in state that rst_n does
+       not clear, and discards the rest of a cut packet
+     - ``reset_clk``
+   * - R3
+     - A queued job reads the previous job's output before it is written
+     - serious
+     - A job issues no read until the previous job's last B response
+     - ``jobs``
+   * - R4
+     - Clearing one crossing FIFO half lets the other half read stale words
+     - serious
+     - Each reset first blocks transfers and holds both pointers, and clears
+       them only after the other half is disabled
+     - ``reset_both``, ``reset_fab``
+   * - R5
+     - Eight first beats for bank 0 in eight cycles are read up to six
+       cycles late, past the 16-cycle limit
+     - serious
+     - Bank conflicts are found at the R input, where the beat number gives
+       the bank, and rready is lowered there. An assertion bounds the wait
+       to four cycles
+     - ``interleave``, pipeline model
+   * - R6
+     - A base write while a job is queued changes that job's addresses
+     - serious
+     - Each job copies every base register when its packet is accepted
+     - ``jobs``
+   * - A1
+     - Eviction reads in cycles of their own take 4 of every 104 pipeline
+       cycles at degree 24 and cap throughput near 91.8%
+     - serious
+     - An eviction read shares a cycle with a structure beat, which uses no
+       bank
+     - ``workload``
+   * - A2
+     - The slot of an R beat is known only after the tag lookup, so the
+       scheduler cannot see a read of the same word one cycle later
+     - serious
+     - The scheduler holds any command for a bank one cycle after another
+       for that bank
+     - ``interleave``, pipeline model
+   * - A3
+     - Rows of one slot can finish in consecutive cycles under interleaving,
+       and the slot table has one port
+     - moderate
+     - Decrements are queued and forwarded in the slot manager
+     - ``interleave``
+   * - A4
+     - A slot freed when its evictions are issued can be allocated again
+       before its eviction reads the first-touch bits, so the row is written
+       as zeros
+     - serious
+     - The slot is freed when its bank 3 eviction passes the lookup
+     - ``degrees``, message model
