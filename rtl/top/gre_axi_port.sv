@@ -124,8 +124,15 @@ module gre_axi_port (
     if (ar_load && ar_buffer_valid) begin
       m_axi_arid <= ar_buffer_data[45:40];
       m_axi_araddr <= ar_buffer_data[39:8];
-      m_axi_arlen <= ar_buffer_data[7:0];
     end
+  end
+
+  // Reset the burst length, a control field for the controller
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      m_axi_arlen <= 8'd0;
+    else if (ar_load && ar_buffer_valid)
+      m_axi_arlen <= ar_buffer_data[7:0];
   end
 
   assign m_axi_arsize = BEAT_SIZE;
@@ -174,8 +181,14 @@ module gre_axi_port (
   always_ff @(posedge clk) begin
     if (w_take) begin
       m_axi_wdata <= w_data;
-      m_axi_wlast <= w_last;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      m_axi_wlast <= 1'b0;
+    else if (w_take)
+      m_axi_wlast <= w_last;
   end
 
   assign m_axi_wstrb = '1;

@@ -1,0 +1,216 @@
+Own sign-off checks
+===================
+
+Giau-GRE is closed as three hardened levels, and the installed ``signoff``
+command judges each level on its own. A few targets of the specification lie
+across the levels or outside what that command measures, so the project
+checks them with short scripts in ``checks/``. Each script prints its
+progress, ends with one line that reads ``PASS`` or ``FAIL``, and exits
+non-zero when it fails. A script that can't find its inputs fails as well.
+
+Run them from the root of the checkout. Scratch files go to
+``build/checks/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - Target
+     - Reads
+   * - ``checks/scan_shift LEVEL``
+     - Every scan chain shifts a pattern from ``scan_in[i]`` to
+       ``scan_out[i]`` with the traced length and inversion
+     - The level's database (the top's with both partitions), written out as
+       a netlist
+   * - ``checks/xprop``
+     - No control output of ``giau_gre`` is unknown after both resets
+     - The RTL named in ``design.json``, and optionally the netlists
+   * - ``checks/flat_timing``
+     - Setup and hold across the levels, and clock insertion (595 ps at most)
+       and skew (100 ps at most per clock) over every register of all levels
+     - Each level's final netlist and extracted parasitics from its sign-off
+       run
+   * - ``checks/targets.py``
+     - SLVT share at most 32% at every level, the south-edge AXI4 pin order,
+       and the clock-path slew where an SDC limits it
+     - Each level's database or DEF, and ``flow/pins/pin_order.tcl``
+   * - ``checks/selftest``
+     - Each script gives the expected verdict on its test inputs
+     - ``tests/cases/checks_*``
+
+Scan shift
+----------
+
+The script flattens the level's netlist and traces each chain from
+``scan_in[i]`` through buffers and inverters, from each scan flop's ``QN`` to
+the ``SI`` of the next, until it reaches a ``scan_out`` port. A chain that
+forks, ends on a functional pin, loops or arrives at another index fails, and
+so does a scan flop that is on no complete chain. The trace gives each chain's
+length and whether it inverts. ASAP7's ``SDFH`` flops have only ``QN``, so
+every flop inverts.
+
+It then builds a Verilator bench from the netlist, with cell models that Yosys
+derives from the Liberty files. Liberty gives no function for the integrated
+clock gates, so the script adds its own ``ICG`` model, whose latch opens
+while ``CLK`` is low. The bench starts from random flop states, holds
+``scan_en``, ``test_mode`` and both resets at 1, runs both clocks at the
+10 ns shift period and shifts 200 random bits into every chain at once. Each
+bit must leave its chain after exactly the traced number of cycles, inverted
+where the trace says so.
+
+By default the script reads ``6_final.odb`` of each level. ``--stage place``
+reads ``4_place.odb`` and says so in its output. ``--netlist`` takes netlist
+files directly.
+
+The bench does not check capture (``scan_en`` at 0), the reset bypass of
+``test_mode`` outside shift, or any delay. Flops kept out of the chains by
+the scan swap (the synchronizer stages) are not shifted.
+
+Unknown outputs after reset
+---------------------------
+
+The bench runs in Icarus, in four-state logic, with the SRAM models of
+``tb/macros`` whose contents start unknown. Both resets are held from time
+zero for at least 16 ``fab_clk`` cycles and 26.7 ns with both clocks
+running, and released together at a random point in the ``clk`` cycle. No
+input carries a transfer: every valid is 0, ``scan_en`` and ``test_mode`` are
+0. One run holds all other inputs at 0, and three runs drive readies,
+payloads and scan inputs with new random values every cycle. From the release
+on, for 400 ``clk`` cycles, the outputs below are sampled before every edge of
+either clock, and a single unknown or floating bit fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Outputs under watch
+   * - Command port
+     - ``cmd_ready``, ``rsp_valid``
+   * - AXI4 handshakes
+     - ``m_axi_arvalid``, ``m_axi_awvalid``, ``m_axi_wvalid``,
+       ``m_axi_wlast``, ``m_axi_rready``, ``m_axi_bready``
+   * - AXI4 control fields
+     - ``len``, ``size``, ``burst``, ``lock``, ``cache``, ``prot`` and
+       ``qos`` of AR and AW
+
+IDs, addresses, data, strobes and ``rsp_data`` are not watched. With
+``--stage place`` or ``--stage final`` the same bench also runs on the
+netlists of all three levels, with the cell models of the scan check. The
+bench does not send traffic, so outputs that only become unknown after a
+transfer are left to the testbench.
+
+Flat timing
+-----------
+
+Sign-off times the top against the partitions' Liberty views and counts
+clock skew and insertion over each level's own registers only. This check
+reads the final netlists of all three levels into one OpenSTA session,
+links ``giau_gre`` flat with ``u_tile0`` to ``u_tile3`` and ``u_gather`` as
+netlists, reads each level's extracted parasitics (a partition's once for
+each instance, with ``-path``) and applies the top's sign-off constraints. Each
+session loads one corner: SS with the slow Liberty and the SS parasitics, FF
+with the fast ones.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Fails on
+   * - ``func``, SS and FF
+     - negative setup or hold slack, a register without a clock edge, and
+       for each clock an insertion over 595 ps or a skew over 100 ps
+   * - ``shift``, SS and FF, ``scan_en`` held at 1
+     - negative setup or hold slack
+   * - ``shift``, SS and FF, ``scan_en`` free
+     - negative setup or hold slack, or a scan flop without a clock edge
+
+Insertion is the latest arrival of the rising clock edge at a register's
+clock pin. Skew is the spread of those late arrivals within one clock, so the
+5% derates do not count as skew. Clock gates and SRAM macros are not counted
+as registers.
+
+OpenSTA passes no edge through an ICG whose ``SE`` is held at 1, so with the
+sign-off mode's case analysis most scan flops appear unclocked. The session
+reports their number and times them again with ``scan_en`` left free, where
+every scan flop must be clocked.
+
+The netlists and parasitics are taken from ``build/signoff/LEVEL/layout/``
+and ``build/signoff/LEVEL/parasitics/``, so you must run ``signoff`` on every
+level first. Before routing you can run ``checks/flat_timing --estimate``,
+which writes each level's netlist and placement parasitics from
+``4_place.odb`` and times them with ideal clocks. Every line of such a run
+and its verdict (``FLAT TIMING ESTIMATE``) is marked as an estimate, and
+insertion and skew are not judged. A level that is not placed yet is read as
+synthesized, without parasitics, and the run says so.
+
+Targets of the layout
+---------------------
+
+``checks/targets.py`` reads each level's database (``--stage``, default
+``final``) or DEF (``--layout LEVEL=FILE``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - How it is measured
+   * - SLVT at most 32% of cells
+     - Cells whose master ends in ``_ASAP7_75t_SL`` over all standard cells.
+       Taps, fill, decap and macros are not counted
+   * - South-edge pin order
+     - The AXI4 pins on the die's south edge, sorted west to east, against
+       the order that ``flow/pins/pin_order.tcl`` gives for the revision
+       (``--revision base`` or ``eco``): its thirds from west to east, each
+       group's fields in signal-table order, and each bus in ascending bit
+       order
+   * - Clock-path slew
+     - Only where a sign-off SDC sets ``set_max_transition -clock_path``. For
+       each such level, mode and corner, ``checks/clock_slew.tcl`` reads the
+       final netlist and parasitics and the worst slew at every pin of the
+       clock network (buffers, gates and clock pins), which must stay under
+       the limit
+
+The pin-order file is evaluated in ``tclsh`` with flow commands ignored, so
+it must keep setting ``axi_fields`` and ``south_thirds(REVISION)``. The pin
+check does not look at layers or spacing.
+
+Test inputs
+-----------
+
+``checks/selftest`` runs every script on its inputs in ``tests/cases`` and
+fails if any verdict differs from the expected one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Expected verdict
+   * - ``checks_scan_good.v``, two chains through a buffer, an inverter and a
+       gated flop
+     - PASS
+   * - ``checks_scan_broken.v``, the second flop of chain 1 takes ``SI`` from
+       a data input
+     - FAIL in the trace
+   * - ``checks_scan_gated.v``, the clock gate's ``SE`` is tied low
+     - FAIL in simulation, with bits lost
+   * - ``checks_xprop_good.sv``, a port shell with reset flags
+     - PASS
+   * - ``checks_xprop_bad.sv``, the same shell whose ``rsp_valid`` flop has
+       no reset
+     - FAIL
+   * - ``checks_flat_good.v``, four gated tile flops and a gather flop
+     - PASS
+   * - ``checks_flat_unclocked.v``, the gather flop's clock pin tied low
+     - FAIL on a register without a clock edge
+   * - ``checks_flat_skew.v``, the gather flop behind 16 buffers
+     - FAIL on skew and hold
+   * - ``checks_clock_slew_met.sdc`` and ``checks_clock_slew.sdc``, limits of
+       200 ps and 5 ps on the skewed case
+     - PASS, FAIL
+   * - ``checks_targets_good.def``, ``checks_targets_pins.def`` (two bus
+       bits swapped) and ``checks_targets_slvt.def`` (56% SLVT), against
+       ``checks_pin_order.tcl``
+     - PASS, FAIL, FAIL
+
+The flat timing cases are timed without parasitics, with propagated clocks,
+and their verdict is marked as an estimate.

@@ -1,0 +1,11 @@
+# South-edge pin order for the target tests
+
+# Fields of each group
+set axi_fields {
+  ar {arid arvalid arready}
+  r  {rdata rready}
+  w  {wlast}
+}
+
+# Groups in each third, from west to east
+set south_thirds(base) {{ar} {r} {w}}
