@@ -241,8 +241,10 @@ Gather (``gre_gather``)
      - Read request handshake to the top's AR port register
    * - ``ar_id``, ``ar_addr``, ``ar_len``, ``ar_struct``
      - out
-     - 6, 32, 8, 1
-     - Read request. ``ar_struct`` is 1 for row pointer, index and weight
+     - 6, 27, 2, 1
+     - Read request. ``ar_addr`` holds address bits 31:5 and ``ar_len`` the
+       burst length less one, because every read is beat aligned and at most
+       four beats long. ``ar_struct`` is 1 for row pointer, index and weight
        reads
    * - ``lk_valid``, ``lk_id``, ``lk_beat``, ``lk_last``
      - in

@@ -106,8 +106,8 @@ module giau_gre (
   logic         ar_valid;
   logic         ar_ready;
   logic [5:0]   ar_id;
-  logic [31:0]  ar_addr;
-  logic [7:0]   ar_len;
+  logic [31:5]  ar_addr;
+  logic [1:0]   ar_len;
   logic         ar_struct;
   logic         ar_mark_valid;
   logic [5:0]   ar_mark_id;
@@ -298,8 +298,8 @@ module giau_gre (
     .ar_valid       (ar_valid),
     .ar_ready       (ar_ready),
     .ar_id          (ar_id),
-    .ar_addr        (ar_addr),
-    .ar_len         (ar_len),
+    .ar_addr        ({ar_addr, 5'd0}),
+    .ar_len         ({6'd0, ar_len}),
     .ar_struct      (ar_struct),
     .ar_mark_valid  (ar_mark_valid),
     .ar_mark_id     (ar_mark_id),

@@ -20,8 +20,8 @@ module gre_gather (
   output logic         ar_valid,
   input  logic         ar_ready,
   output logic [5:0]   ar_id,
-  output logic [31:0]  ar_addr,
-  output logic [7:0]   ar_len,
+  output logic [31:5]  ar_addr,
+  output logic [1:0]   ar_len,
   output logic         ar_struct,
 
   input  logic         lk_valid,
@@ -245,6 +245,13 @@ module gre_gather (
     .idle            (weight_idle)
   );
 
+  // Drop the address and length bits that are always 0
+  logic [31:0]  issue_ar_addr;
+  logic [7:0]   issue_ar_len;
+
+  assign ar_addr = issue_ar_addr[31:5];
+  assign ar_len = issue_ar_len[1:0];
+
   // Issue the reads
   gre_gather_issue u_issue (
     .clk                  (clk),
@@ -298,8 +305,8 @@ module gre_gather (
     .ar_valid             (ar_valid),
     .ar_ready             (ar_ready),
     .ar_id                (ar_id),
-    .ar_addr              (ar_addr),
-    .ar_len               (ar_len),
+    .ar_addr              (issue_ar_addr),
+    .ar_len               (issue_ar_len),
     .ar_struct            (ar_struct),
     .issue_idle           (issue_idle)
   );

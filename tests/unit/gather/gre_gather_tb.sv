@@ -21,6 +21,11 @@ module gre_gather_tb;
   logic [5:0]   ar_id;
   logic [31:0]  ar_addr;
   logic [7:0]   ar_len;
+  logic [31:5]  ar_addr_port;
+  logic [1:0]   ar_len_port;
+
+  assign ar_addr = {ar_addr_port, 5'd0};
+  assign ar_len = {6'd0, ar_len_port};
   logic         ar_struct;
 
   logic         lk_valid = 1'b0;
@@ -68,8 +73,8 @@ module gre_gather_tb;
     .ar_valid         (ar_valid),
     .ar_ready         (ar_ready),
     .ar_id            (ar_id),
-    .ar_addr          (ar_addr),
-    .ar_len           (ar_len),
+    .ar_addr          (ar_addr_port),
+    .ar_len           (ar_len_port),
     .ar_struct        (ar_struct),
     .lk_valid         (lk_valid),
     .lk_id            (lk_id),

@@ -18,8 +18,8 @@ module gre_gather (
   output logic         ar_valid,
   input  logic         ar_ready,
   output logic [5:0]   ar_id,
-  output logic [31:0]  ar_addr,
-  output logic [7:0]   ar_len,
+  output logic [31:5]  ar_addr,
+  output logic [1:0]   ar_len,
   output logic         ar_struct,
   input  logic         lk_valid,
   input  logic [5:0]   lk_id,
@@ -44,6 +44,12 @@ module gre_gather (
   output logic [7:0]   rt_slot,
   output logic [31:0]  rt_dest
 );
+
+  logic [31:0]  ar_addr_full;
+  logic [7:0]   ar_len_full;
+
+  assign ar_addr = ar_addr_full[31:5];
+  assign ar_len = ar_len_full[1:0];
 
   import top_tb_pkg::*;
 
@@ -172,8 +178,8 @@ module gre_gather (
           // Structure read, 1 to 4 beats
           ar_valid <= 1'b1;
           ar_id <= 6'(id);
-          ar_len <= 8'($urandom_range(0, 3));
-          ar_addr <= {job_rowptr_base, 5'd0} + 32'($urandom_range(0, 64) * 128);
+          ar_len_full <= 8'($urandom_range(0, 3));
+          ar_addr_full <= {job_rowptr_base, 5'd0} + 32'($urandom_range(0, 64) * 128);
           ar_struct <= 1'b1;
           id_busy[id] <= 1'b1;
           id_struct[id] <= 1'b1;
@@ -191,8 +197,8 @@ module gre_gather (
           end
           ar_valid <= 1'b1;
           ar_id <= 6'(id);
-          ar_len <= 8'd3;
-          ar_addr <= {job_feature_base, 7'd0} + neighbour(dest_next, edge_next) * 128;
+          ar_len_full <= 8'd3;
+          ar_addr_full <= {job_feature_base, 7'd0} + neighbour(dest_next, edge_next) * 128;
           ar_struct <= 1'b0;
           id_busy[id] <= 1'b1;
           id_struct[id] <= 1'b0;
@@ -254,7 +260,7 @@ module gre_gather (
 
   always_ff @(posedge clk) begin
     if (ar_valid && ar_ready)
-      id_addr[ar_id] <= ar_addr;
+      id_addr[ar_id] <= ar_addr_full;
   end
 
 endmodule
