@@ -13,8 +13,9 @@ PLATFORM_LEF = "/opt/orfs/flow/platforms/asap7/lef"
 # Utilization may drift this many percentage points from its target
 UTILIZATION_TOLERANCE = 2.0
 
-# Keep-out around every macro and partition, um
+# Keep-out around every macro and partition, and the row height, um
 MACRO_HALO = 1.0
+ROW_HEIGHT = 0.27
 
 # Largest cell density in the top's pin band, percent
 BAND_DENSITY_LIMIT = 40.0
@@ -110,6 +111,11 @@ def read_def(path):
         match = re.search(r"^%s \d+ ;(.*?)^END %s" % (name, name), text, re.S | re.M)
         return match.group(1) if match else ""
 
+    rows = {}
+    for name, x, y, count, step in re.findall(r"^ROW (\S+) \S+ (\S+) (\S+) \S+ DO (\d+) BY 1 STEP (\S+) 0 ;", text, re.M):
+        x, y = float(x) / units, float(y) / units
+        rows[name] = (x, y, x + int(count) * float(step) / units, y + ROW_HEIGHT)
+
     components = {}
     for entry in section("COMPONENTS").split(";"):
         match = re.search(r"-\s+(\S+)\s+(\S+)(.*)", entry, re.S)
@@ -162,7 +168,7 @@ def read_def(path):
             groups[match.group(1)] = {"members": match.group(2).split(), "region": match.group(3)}
     directions = dict(re.findall(r"-\s+(\S+)\s+\+\s+NET\s+\S+\s+\+\s+DIRECTION\s+(\S+)", text))
     return {"die": die, "components": components, "pins": pins, "nets": nets, "regions": regions,
-            "groups": groups, "directions": directions}
+            "groups": groups, "directions": directions, "rows": rows}
 
 
 def unescape(name):
@@ -263,10 +269,13 @@ class Checker:
                     for name in bits:
                         x = (pins[name]["box"][0] + pins[name]["box"][2]) / 2
                         if not third * width / 3 <= x <= (third + 1) * width / 3 or x < previous:
-                            self.fail("pin %s at x = %.2f is out of the %s order" % (name, x, self.revision))
+                            if not bad:
+                                first = "%s at x = %.2f" % (name, x)
                             bad += 1
                         previous = x
-        if not bad:
+        if bad:
+            self.fail("%d south pins out of the %s order, first %s" % (bad, self.revision, first))
+        else:
             self.passed("south edge in the %s pin order" % self.revision)
 
     def check_macros(self):
@@ -302,21 +311,28 @@ class Checker:
     def check_keepouts(self):
         blocks = [self.cell_box(name) for name, c in self.design["components"].items()
                   if self.masters[c["master"]]["class"].startswith("BLOCK")]
-        bad = []
-        for name, component in self.design["components"].items():
-            master = self.masters[component["master"]]
-            if not master["class"].startswith("CORE") or component["location"] is None:
-                continue
-            x0, y0, x1, y1 = self.cell_box(name)
-            for bx0, by0, bx1, by1 in blocks:
-                halo = MACRO_HALO - 0.01
-                if x0 < bx1 + halo and x1 > bx0 - halo and y0 < by1 + halo and y1 > by0 - halo:
-                    bad.append(unescape(name))
-                    break
-        if bad:
-            self.fail("%d cells inside a macro keep-out, first %s" % (len(bad), bad[0]))
+        halo = MACRO_HALO - 0.01
+
+        def inside(box):
+            return any(box[0] < bx1 + halo and box[2] > bx0 - halo and box[1] < by1 + halo and box[3] > by0 - halo
+                       for bx0, by0, bx1, by1 in blocks)
+
+        rows = [name for name, box in self.design["rows"].items() if inside(box)]
+        if rows:
+            self.fail("%d rows inside a macro keep-out, first %s" % (len(rows), rows[0]))
         else:
-            self.passed("no cell inside the %.1f um keep-out of %d macros" % (MACRO_HALO, len(blocks)))
+            self.passed("no row inside the %.1f um keep-out of %d macros" % (MACRO_HALO, len(blocks)))
+
+        # Global placement overlaps freely, so cells are judged once legalized
+        if self.report["stage"] == "4_1_gpl":
+            return
+        cells = [name for name, component in self.design["components"].items()
+                 if self.masters[component["master"]]["class"].startswith("CORE")
+                 and component["location"] is not None and inside(self.cell_box(name))]
+        if cells:
+            self.fail("%d cells inside a macro keep-out, first %s" % (len(cells), unescape(cells[0])))
+        else:
+            self.passed("no cell inside the keep-outs")
 
     def check_band(self):
         if not self.target.get("band"):
@@ -339,9 +355,9 @@ class Checker:
             self.fail("no band register group")
             return
         x0, y0, x1, y1 = self.design["regions"][group["region"]]
-        outside = [name for name in group["members"]
-                   if not (x0 <= self.design["components"][name]["location"][0] <= x1
-                           and y0 <= self.design["components"][name]["location"][1] <= y1)]
+        locations = [self.design["components"][name]["location"] for name in group["members"]]
+        outside = [location for location in locations
+                   if location is None or not (x0 <= location[0] <= x1 and y0 <= location[1] <= y1)]
         if outside:
             self.fail("%d band registers outside their region" % len(outside))
         else:

@@ -4,6 +4,8 @@ BUSBITCHARS "[]" ;
 DESIGN gre_tile ;
 UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 98064 90000 ) ;
+ROW ROW_0 asap7sc7p5t 432 84500 N DO 1800 BY 1 STEP 54 0 ;
+ROW ROW_1 asap7sc7p5t 17700 20000 N DO 100 BY 1 STEP 54 0 ;
 COMPONENTS 9 ;
     - u_bank0 fakeram_256x128 + FIRM ( 432 288 ) FN ;
     - u_bank1 fakeram_256x128 + FIRM ( 27152 288 ) N ;
