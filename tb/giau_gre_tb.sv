@@ -1,0 +1,1420 @@
+// Giau-GRE top-level testbench
+module giau_gre_tb;
+
+  import gre_tb_pkg::*;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  typedef struct {
+    logic [3:0]  opcode;
+    logic [3:0]  status;
+    bit          check_value;
+    logic [31:0] value;
+  } expect_t;
+
+  // Clocks and resets
+  real period_ns = 1.25;
+  real fab_period_ns = 1.6667;
+  real reset_ns = 26.7;
+  logic clk = 0;
+  logic fab_clk = 0;
+  logic rst_n = 0;
+  logic fab_rst_n = 0;
+
+  // Ports
+  logic        cmd_valid, cmd_ready, rsp_valid, rsp_ready;
+  logic [63:0] cmd_data, rsp_data;
+  logic [5:0]  arid, awid, rid, bid;
+  logic [31:0] araddr, awaddr;
+  logic [7:0]  arlen, awlen;
+  logic [2:0]  arsize, awsize, arprot, awprot;
+  logic [1:0]  arburst, awburst, rresp, bresp;
+  logic        arlock, awlock;
+  logic [3:0]  arcache, awcache, arqos, awqos;
+  logic        arvalid, arready, awvalid, awready;
+  logic [255:0] rdata, wdata;
+  logic        rlast, rvalid, rready;
+  logic [31:0] wstrb;
+  logic        wlast, wvalid, wready;
+  logic        bvalid, bready;
+  logic [23:0] scan_out;
+
+  giau_gre dut (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .fab_clk          (fab_clk),
+    .fab_rst_n        (fab_rst_n),
+    .cmd_valid        (cmd_valid),
+    .cmd_ready        (cmd_ready),
+    .cmd_data         (cmd_data),
+    .rsp_valid        (rsp_valid),
+    .rsp_ready        (rsp_ready),
+    .rsp_data         (rsp_data),
+    .m_axi_arid       (arid),
+    .m_axi_araddr     (araddr),
+    .m_axi_arlen      (arlen),
+    .m_axi_arsize     (arsize),
+    .m_axi_arburst    (arburst),
+    .m_axi_arlock     (arlock),
+    .m_axi_arcache    (arcache),
+    .m_axi_arprot     (arprot),
+    .m_axi_arqos      (arqos),
+    .m_axi_arvalid    (arvalid),
+    .m_axi_arready    (arready),
+    .m_axi_rid        (rid),
+    .m_axi_rdata      (rdata),
+    .m_axi_rresp      (rresp),
+    .m_axi_rlast      (rlast),
+    .m_axi_rvalid     (rvalid),
+    .m_axi_rready     (rready),
+    .m_axi_awid       (awid),
+    .m_axi_awaddr     (awaddr),
+    .m_axi_awlen      (awlen),
+    .m_axi_awsize     (awsize),
+    .m_axi_awburst    (awburst),
+    .m_axi_awlock     (awlock),
+    .m_axi_awcache    (awcache),
+    .m_axi_awprot     (awprot),
+    .m_axi_awqos      (awqos),
+    .m_axi_awvalid    (awvalid),
+    .m_axi_awready    (awready),
+    .m_axi_wdata      (wdata),
+    .m_axi_wstrb      (wstrb),
+    .m_axi_wlast      (wlast),
+    .m_axi_wvalid     (wvalid),
+    .m_axi_wready     (wready),
+    .m_axi_bid        (bid),
+    .m_axi_bresp      (bresp),
+    .m_axi_bvalid     (bvalid),
+    .m_axi_bready     (bready),
+    .scan_en          (1'b0),
+    .test_mode        (1'b0),
+    .scan_in          (24'd0),
+    .scan_out         (scan_out)
+  );
+
+  gre_axi_memory u_memory (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .arid    (arid),
+    .araddr  (araddr),
+    .arlen   (arlen),
+    .arvalid (arvalid),
+    .arready (arready),
+    .rid     (rid),
+    .rdata   (rdata),
+    .rresp   (rresp),
+    .rlast   (rlast),
+    .rvalid  (rvalid),
+    .rready  (rready),
+    .awid    (awid),
+    .awaddr  (awaddr),
+    .awvalid (awvalid),
+    .awready (awready),
+    .wdata   (wdata),
+    .wvalid  (wvalid),
+    .wready  (wready),
+    .bid     (bid),
+    .bresp   (bresp),
+    .bvalid  (bvalid),
+    .bready  (bready)
+  );
+
+  gre_axi_checker u_checker (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .arid    (arid),
+    .araddr  (araddr),
+    .arlen   (arlen),
+    .arsize  (arsize),
+    .arburst (arburst),
+    .arlock  (arlock),
+    .arcache (arcache),
+    .arprot  (arprot),
+    .arqos   (arqos),
+    .arvalid (arvalid),
+    .arready (arready),
+    .rid     (rid),
+    .rlast   (rlast),
+    .rvalid  (rvalid),
+    .rready  (rready),
+    .awid    (awid),
+    .awaddr  (awaddr),
+    .awlen   (awlen),
+    .awsize  (awsize),
+    .awburst (awburst),
+    .awlock  (awlock),
+    .awcache (awcache),
+    .awprot  (awprot),
+    .awqos   (awqos),
+    .awvalid (awvalid),
+    .awready (awready),
+    .wdata   (wdata),
+    .wstrb   (wstrb),
+    .wlast   (wlast),
+    .wvalid  (wvalid),
+    .wready  (wready),
+    .bvalid  (bvalid),
+    .bready  (bready)
+  );
+
+  gre_scoreboard u_scoreboard (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .arid    (arid),
+    .araddr  (araddr),
+    .arlen   (arlen),
+    .arvalid (arvalid),
+    .arready (arready),
+    .rid     (rid),
+    .rdata   (rdata),
+    .rresp   (rresp),
+    .rvalid  (rvalid),
+    .rready  (rready),
+    .awaddr  (awaddr),
+    .awvalid (awvalid),
+    .awready (awready),
+    .wdata   (wdata),
+    .wvalid  (wvalid),
+    .wready  (wready),
+    .bresp   (bresp),
+    .bvalid  (bvalid),
+    .bready  (bready)
+  );
+
+  gre_cmd_port u_command (
+    .fab_clk   (fab_clk),
+    .fab_rst_n (fab_rst_n),
+    .rst_n     (rst_n),
+    .cmd_valid (cmd_valid),
+    .cmd_ready (cmd_ready),
+    .cmd_data  (cmd_data),
+    .rsp_valid (rsp_valid),
+    .rsp_ready (rsp_ready),
+    .rsp_data  (rsp_data)
+  );
+
+  // Generate the clocks
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.25;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    #0.31;
+    forever #(fab_period_ns / 2.0) fab_clk = ~fab_clk;
+  end
+
+  always @(posedge clk)
+    cycle <= cycle + 1;
+
+  // Hold the design's assertions off until the power-up reset has reached every flop
+  initial begin
+    $assertoff;
+    #10;
+    $asserton;
+  end
+
+  // Register model, bench side
+  logic [31:0] bases [1:5];
+  logic [7:0] tag_next = 8'd1;
+  expect_t expects [int];
+  bit job_tags [int];
+  int unsigned jobs_finished = 0;
+  logic [7:0] last_job_tag = 0;
+  logic [3:0] last_job_status = 0;
+  string test_name;
+
+  // Interleave coverage on R
+  int unsigned interleaved_beats = 0;
+  int unsigned first_beat_run = 0;
+  int unsigned longest_first_beat_run = 0;
+  logic [5:0] previous_rid = 0;
+  bit previous_open = 0;
+  int beat_number [64];
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      foreach (beat_number[k])
+        beat_number[k] = 0;
+      previous_open <= 0;
+    end else if (rvalid && rready) begin
+      if (previous_open && rid != previous_rid)
+        interleaved_beats++;
+
+      // Count first beats of different bursts in a row, all for bank 0
+      if (beat_number[rid] == 0 && !(previous_open && rid == previous_rid))
+        first_beat_run++;
+      else
+        first_beat_run = 0;
+      if (first_beat_run > longest_first_beat_run)
+        longest_first_beat_run = first_beat_run;
+      beat_number[rid] = rlast ? 0 : beat_number[rid] + 1;
+      previous_rid <= rid;
+      previous_open <= !rlast;
+    end
+  end
+
+  // Watchdog, about three times the longest run
+  initial begin
+    real limit_ns;
+    string name;
+    if (!$value$plusargs("test=%s", name))
+      name = "workload";
+    limit_ns = (name == "workload" || name == "sharedbus") ? 80_000.0 : 50_000.0;
+    #(limit_ns);
+    fail($sformatf("watchdog: run not finished after %0.0f ns", limit_ns));
+    $display("BENCH FAIL watchdog");
+    $finish;
+  end
+
+  // Test sequences; a class keeps Verilator from inlining every task at each call
+  class Runs;
+
+    // Packets
+
+    function automatic logic [63:0] header(logic [3:0] opcode, logic [3:0] length, logic [7:0] tag,
+                                           logic [7:0] index, logic [31:0] value);
+      return {opcode, length, tag, 8'h00, index, value};
+    endfunction
+
+    function automatic logic [7:0] new_tag();
+      logic [7:0] tag;
+      tag = tag_next;
+      tag_next = (tag_next == 8'd255) ? 8'd1 : tag_next + 8'd1;
+      if (expects.exists(tag) || job_tags.exists(tag))
+        fail($sformatf("bench: tag %0d reused while its response is awaited", tag));
+      return tag;
+    endfunction
+
+    function automatic void reset_register_model();
+      for (int k = 1; k <= 5; k++)
+        bases[k] = 0;
+      jobs_finished = 0;
+      last_job_tag = 0;
+      last_job_status = 0;
+    endfunction
+
+    function automatic logic [7:0] send_write(logic [7:0] index, logic [31:0] value);
+      logic [7:0] tag;
+      expect_t expected;
+      tag = new_tag();
+      expected.opcode = OP_WRITE;
+      expected.check_value = 0;
+      expected.value = 0;
+      if (index >= REG_ROWPTR_BASE && index <= REG_WEIGHT_BASE) begin
+        expected.status = (value[4:0] == 0) ? ST_OK : ST_ALIGN;
+      end else if (index == REG_FEATURE_BASE || index == REG_OUTPUT_BASE) begin
+        expected.status = (value[6:0] == 0) ? ST_OK : ST_ALIGN;
+      end else begin
+        expected.status = ST_REGISTER;
+      end
+      if (expected.status == ST_OK)
+        bases[index] = value;
+      expects[tag] = expected;
+      u_command.send(header(OP_WRITE, 4'd0, tag, index, value));
+      return tag;
+    endfunction
+
+    function automatic logic [7:0] send_read(logic [7:0] index);
+      logic [7:0] tag;
+      expect_t expected;
+      tag = new_tag();
+      expected.opcode = OP_READ;
+      expected.status = ST_OK;
+      expected.check_value = 1;
+      if (index == REG_ID)
+        expected.value = ID_VALUE;
+      else if (index >= REG_ROWPTR_BASE && index <= REG_OUTPUT_BASE)
+        expected.value = bases[index];
+      else if (index == REG_STATUS || index == REG_ROWS)
+        expected.check_value = 0;
+      else begin
+        expected.status = ST_REGISTER;
+        expected.value = 0;
+      end
+      expects[tag] = expected;
+      u_command.send(header(OP_READ, 4'd0, tag, index, 32'd0));
+      return tag;
+    endfunction
+
+    function automatic logic [7:0] send_bad(logic [3:0] opcode, logic [3:0] length);
+      logic [7:0] tag;
+      expect_t expected;
+      tag = new_tag();
+      expected.opcode = opcode;
+      expected.status = ST_PACKET;
+      expected.check_value = 0;
+      expected.value = 0;
+      expects[tag] = expected;
+      u_command.send(header(opcode, length, tag, REG_FEATURE_BASE, 32'h0000_0080));
+      for (int k = 0; k < int'(length); k++)
+        u_command.send({header(OP_WRITE, 4'd0, tag, REG_OUTPUT_BASE, 32'h0000_0100 * (k + 1))});
+      return tag;
+    endfunction
+
+    function automatic logic [7:0] send_job(logic [31:0] first, logic [31:0] count);
+      logic [7:0] tag;
+      job_t descriptor;
+      tag = new_tag();
+      descriptor.tag = tag;
+      descriptor.rowptr_base = bases[REG_ROWPTR_BASE];
+      descriptor.index_base = bases[REG_INDEX_BASE];
+      descriptor.weight_base = bases[REG_WEIGHT_BASE];
+      descriptor.feature_base = bases[REG_FEATURE_BASE];
+      descriptor.output_base = bases[REG_OUTPUT_BASE];
+      descriptor.first = first;
+      descriptor.count = count;
+      u_scoreboard.add_job(descriptor);
+      job_tags[tag] = 1;
+      u_command.send(header(OP_JOB, 4'd1, tag, 8'd0, 32'd0));
+      u_command.send({count, first});
+      return tag;
+    endfunction
+
+    // Wait for one response by tag; 0 on time-out
+    task automatic wait_response(input logic [7:0] tag, input real timeout_ns, output logic [63:0] data,
+                                 output realtime arrival, output bit found);
+      realtime start;
+      start = $realtime;
+      found = 0;
+      while (!found) begin
+        found = u_command.take(tag, data, arrival);
+        if (!found) begin
+          if ($realtime - start > timeout_ns)
+            return;
+          @(posedge fab_clk);
+        end
+      end
+    endtask
+
+    // Wait for a register response and check it against the model
+    task automatic await(input logic [7:0] tag, output logic [63:0] data);
+      realtime arrival;
+      bit found;
+      expect_t expected;
+      wait_response(tag, 4000.0, data, arrival, found);
+      expected = expects[tag];
+      expects.delete(tag);
+      if (!found) begin
+        fail($sformatf("no response for tag %0d (opcode %0d) within 4 us", tag, expected.opcode));
+        data = '0;
+        return;
+      end
+      if (data[63:60] != expected.opcode || data[59:56] != expected.status
+          || (expected.check_value && data[31:0] != expected.value))
+        fail($sformatf("response %h for tag %0d, expected opcode %0d status %0d%s", data, tag, expected.opcode,
+                       expected.status, expected.check_value ? $sformatf(" value %h", expected.value) : ""));
+    endtask
+
+    task automatic await_job(input logic [7:0] tag, input real timeout_ns);
+      logic [63:0] data;
+      realtime arrival;
+      bit found;
+      wait_response(tag, timeout_ns, data, arrival, found);
+      job_tags.delete(tag);
+      if (!found) begin
+        fail($sformatf("no response for job tag %0d within %0.0f ns", tag, timeout_ns));
+        return;
+      end
+      u_scoreboard.check_response(data, arrival);
+      jobs_finished++;
+      last_job_tag = tag;
+      last_job_status = data[59:56];
+    endtask
+
+    task automatic write_register(input logic [7:0] index, input logic [31:0] value);
+      logic [63:0] data;
+      await(send_write(index, value), data);
+    endtask
+
+    task automatic read_register(input logic [7:0] index, output logic [31:0] value);
+      logic [63:0] data;
+      await(send_read(index), data);
+      value = data[31:0];
+    endtask
+
+    task automatic set_bases(input logic [31:0] rowptr_base, input logic [31:0] index_base,
+                             input logic [31:0] weight_base, input logic [31:0] feature_base,
+                             input logic [31:0] output_base);
+      write_register(REG_ROWPTR_BASE, rowptr_base);
+      write_register(REG_INDEX_BASE, index_base);
+      write_register(REG_WEIGHT_BASE, weight_base);
+      write_register(REG_FEATURE_BASE, feature_base);
+      write_register(REG_OUTPUT_BASE, output_base);
+    endtask
+
+    // STATUS and ROWS once the engine is idle
+    task automatic check_idle_registers();
+      logic [31:0] status, rows;
+      read_register(REG_STATUS, status);
+      read_register(REG_ROWS, rows);
+      if (status[31:24] != jobs_finished[7:0] || status[1:0] != 2'b00
+          || (jobs_finished != 0 && (status[23:16] != last_job_tag || status[11:8] != last_job_status)))
+        fail($sformatf("STATUS %h, expected %0d jobs finished, last tag %0d status %0d, idle", status,
+                       jobs_finished, last_job_tag, last_job_status));
+      if (rows != u_scoreboard.rows_acknowledged)
+        fail($sformatf("ROWS %0d, expected %0d", rows, u_scoreboard.rows_acknowledged));
+    endtask
+
+    // Graph building
+
+    function automatic void write_structure(logic [31:0] rowptr_base, logic [31:0] index_base,
+                                            logic [31:0] weight_base, logic [31:0] first, int degrees [$],
+                                            logic [31:0] indices [$], logic [15:0] weights [$]);
+      logic [31:0] pointer;
+      pointer = 0;
+      for (int k = 0; k < degrees.size(); k++) begin
+        memory_write32(rowptr_base + 4 * (first + k), pointer);
+        pointer += degrees[k];
+      end
+      memory_write32(rowptr_base + 4 * (first + degrees.size()), pointer);
+      for (int e = 0; e < indices.size(); e++) begin
+        memory_write32(index_base + 4 * e, indices[e]);
+        memory_write16(weight_base + 2 * e, weights[e]);
+      end
+    endfunction
+
+    function automatic void write_row(logic [31:0] feature_base, logic [31:0] index, logic [15:0] values [64]);
+      /*verilator unroll_disable*/
+      for (int k = 0; k < 64; k++)
+        memory_write16(feature_base + 128 * index + 2 * k, values[k]);
+    endfunction
+
+    function automatic void write_random_row(logic [31:0] feature_base, logic [31:0] index, int low_exponent,
+                                             int high_exponent);
+      logic [15:0] values [64];
+      /*verilator unroll_disable*/
+      for (int k = 0; k < 64; k++)
+        values[k] = random_bf16(low_exponent, high_exponent);
+      write_row(feature_base, index, values);
+    endfunction
+
+    // Random graph with distinct neighbour rows, features written too
+    function automatic int random_graph(logic [31:0] rowptr_base, logic [31:0] index_base,
+                                        logic [31:0] weight_base, logic [31:0] feature_base,
+                                        logic [31:0] first, int degrees [$], int table_rows);
+      logic [31:0] indices [$];
+      logic [15:0] weights [$];
+      int pool [];
+      int total, pick, swap;
+      total = 0;
+      foreach (degrees[k])
+        total += degrees[k];
+      if (total > table_rows)
+        fail("bench: graph has more edges than feature rows");
+      pool = new[table_rows];
+      foreach (pool[k])
+        pool[k] = k;
+      for (int e = 0; e < total; e++) begin
+        pick = $urandom_range(table_rows - 1, e);
+        swap = pool[e];
+        pool[e] = pool[pick];
+        pool[pick] = swap;
+        indices.push_back(pool[e]);
+        weights.push_back(random_bf16(118, 134));
+        write_random_row(feature_base, pool[e], 118, 134);
+      end
+      write_structure(rowptr_base, index_base, weight_base, first, degrees, indices, weights);
+      return total;
+    endfunction
+
+    function automatic void random_degrees(int count, int low, int high, ref int degrees [$]);
+      degrees.delete();
+      for (int k = 0; k < count; k++)
+        degrees.push_back($urandom_range(high, low));
+    endfunction
+
+    // Degrees of mean 24 from 0 to 96, about 4,096 edges
+    function automatic void workload_degrees(ref int degrees [$]);
+      int total, degree, pick;
+      real draw;
+      degrees = '{0, 96, 1, 1, 0, 2, 24};
+      total = 124;
+
+      // Draw exponential degrees, 171 destinations in all
+      while (degrees.size() < 171) begin
+        draw = real'($urandom_range(999_999, 1)) / 1_000_000.0;
+        degree = int'(-24.0 * $ln(draw));
+        if (degree > 96)
+          degree = 96;
+        degrees.push_back(degree);
+        total += degree;
+      end
+
+      // Trim or pad random destinations to exactly 4,096 edges
+      while (total != 4096) begin
+        pick = $urandom_range(170, 7);
+        if (total < 4096 && degrees[pick] < 96) begin
+          degrees[pick]++;
+          total++;
+        end else if (total > 4096 && degrees[pick] > 0) begin
+          degrees[pick]--;
+          total--;
+        end
+      end
+    endfunction
+
+    // Resets
+
+    task automatic pulse_reset(input bit engine, input bit fabric, input real length_ns);
+      if (engine)
+        rst_n = 0;
+      if (fabric)
+        fab_rst_n = 0;
+      #(length_ns);
+      rst_n = 1;
+      fab_rst_n = 1;
+      if (engine) begin
+        reset_register_model();
+        drop_jobs();
+      end
+    endtask
+
+    // Forget jobs that a reset of the engine has lost
+    function automatic void drop_jobs();
+      foreach (job_tags[tag])
+        lost_tags[tag] = 1;
+      job_tags.delete();
+    endfunction
+
+    bit lost_tags [int];
+
+    // Clear responses that may or may not come, and fail on any other
+    task automatic settle(input real wait_ns);
+      logic [63:0] data;
+      realtime arrival;
+      #(wait_ns);
+      foreach (lost_tags[tag])
+        if (u_command.take(tag, data, arrival))
+          fail($sformatf("response %h for tag %0d of a job lost in reset", data, tag));
+    endtask
+
+    // Wait until a number of command words has been taken, just after the edge that took the last
+    task automatic wait_accepted(input int count);
+      while (u_command.accepted < count) begin
+        @(posedge fab_clk);
+        #0.01;
+      end
+    endtask
+
+    task automatic wait_clk(input int cycles);
+      repeat (cycles) @(posedge clk);
+    endtask
+
+    task automatic wait_idle(input real timeout_ns);
+      realtime start;
+      start = $realtime;
+      while (!u_scoreboard.idle() && $realtime - start < timeout_ns)
+        @(posedge clk);
+      if (!u_scoreboard.idle())
+        fail($sformatf("jobs still open after %0.0f ns", timeout_ns));
+    endtask
+
+    // Common start
+    task automatic start_up();
+      logic [31:0] value;
+      reset_register_model();
+      rst_n = 0;
+      fab_rst_n = 0;
+      #40.1;
+      rst_n = 1;
+      fab_rst_n = 1;
+      powered_up = 1;
+      read_register(REG_ID, value);
+    endtask
+
+    task automatic finish_run();
+      if (u_command.responses.size() != 0)
+        foreach (u_command.responses[k])
+          fail($sformatf("unexpected response %h", u_command.responses[k].data));
+      if (!u_scoreboard.idle())
+        fail("scoreboard still holds jobs at the end");
+      note($sformatf("%s: %0d rows checked, %0d R beats interleaved, %0d cycles", test_name,
+                     u_scoreboard.rows_checked, interleaved_beats, cycle));
+      if (errors == 0)
+        $display("BENCH PASS");
+      else
+        $display("BENCH FAIL %0d errors", errors);
+      $finish;
+    endtask
+
+    // Runs
+
+    task automatic test_workload(input bit shared);
+      int degrees [$];
+      int edges;
+      logic [7:0] tag;
+      real percent;
+      longint unsigned span;
+      workload_degrees(degrees);
+      edges = random_graph(32'h0010_0000, 32'h0020_0FA0, 32'h0030_0F60, 32'h0100_0000, 0, degrees, 8192);
+      if (shared)
+        note($sformatf("sustained graph: %0d destinations, %0d edges, one data bus for R and W", degrees.size(),
+                       edges));
+      else
+        note($sformatf("sustained graph: %0d destinations, %0d edges, independent R and W", degrees.size(), edges));
+      set_bases(32'h0010_0000, 32'h0020_0FA0, 32'h0030_0F60, 32'h0100_0000, 32'h0200_0000);
+      u_memory.shared_bus = shared;
+      u_scoreboard.clear_throughput();
+      tag = send_job(0, degrees.size());
+      await_job(tag, 150_000.0);
+      span = u_scoreboard.last_feature_cycle - u_scoreboard.first_feature_cycle + 1;
+      percent = 100.0 * (real'(u_scoreboard.feature_beats) / 4.0) * (16.0 / LANES) / real'(span);
+      note($sformatf("%0d feature rows in %0d cycles", u_scoreboard.feature_beats / 4, span));
+      if (u_scoreboard.feature_beats != 4 * edges)
+        fail($sformatf("%0d feature beats returned, %0d expected", u_scoreboard.feature_beats, 4 * edges));
+      if (shared)
+        $display("FIGURE shared_bus_throughput_pct %0.2f", percent);
+      else
+        $display("FIGURE throughput_pct %0.2f", percent);
+      $display("FIGURE cycles %0d", span);
+      check_idle_registers();
+    endtask
+
+    task automatic test_interleave();
+      int degrees [$];
+      logic [7:0] tag;
+      int unsigned switches;
+
+      // Eight first beats of eight IDs back to back, all bank 0
+      note("interleave: round robin over 8 bursts, degree 1");
+      degrees.delete();
+      repeat (32)
+        degrees.push_back(1);
+      void'(random_graph(32'h0010_0000, 32'h0011_0000, 32'h0012_0000, 32'h0100_0000, 0, degrees, 512));
+      set_bases(32'h0010_0000, 32'h0011_0000, 32'h0012_0000, 32'h0100_0000, 32'h0200_0000);
+      u_memory.latency_min = 30;
+      u_memory.latency_max = 30;
+      u_memory.interleave = 2;
+      u_memory.interleave_width = 8;
+      tag = send_job(0, degrees.size());
+      await_job(tag, 40_000.0);
+      note($sformatf("interleave: longest run of first beats of different bursts %0d", longest_first_beat_run));
+      if (longest_first_beat_run < 8)
+        fail("interleave: no eight first beats of eight bursts back to back");
+
+      // Two rows of one slot alternating beat by beat
+      note("interleave: two rows of one slot alternating");
+      degrees.delete();
+      repeat (16)
+        degrees.push_back(2);
+      void'(random_graph(32'h0013_0000, 32'h0014_0000, 32'h0015_0000, 32'h0101_0000, 0, degrees, 512));
+      set_bases(32'h0013_0000, 32'h0014_0000, 32'h0015_0000, 32'h0101_0000, 32'h0201_0000);
+      u_memory.interleave_width = 2;
+      for (int e = 0; e < 32; e++)
+        u_memory.partner[32'h0101_0000 + 128 * memory_read32(32'h0014_0000 + 4 * e)] = e / 2;
+      switches = u_scoreboard.same_slot_switches;
+      tag = send_job(0, degrees.size());
+      await_job(tag, 40_000.0);
+      note($sformatf("interleave: %0d beats alternated between two rows of one slot",
+                     u_scoreboard.same_slot_switches - switches));
+      if (u_scoreboard.same_slot_switches - switches < 64)
+        fail("interleave: two rows of one slot were not alternated");
+      u_memory.partner.delete();
+
+      // Random beat order over up to six bursts
+      note("interleave: random beat order over 6 bursts");
+      random_degrees(48, 0, 10, degrees);
+      void'(random_graph(32'h0016_0000, 32'h0017_0000, 32'h0018_0000, 32'h0102_0000, 0, degrees, 1024));
+      set_bases(32'h0016_0000, 32'h0017_0000, 32'h0018_0000, 32'h0102_0000, 32'h0202_0000);
+      u_memory.latency_min = 10;
+      u_memory.latency_max = 60;
+      u_memory.interleave = 1;
+      u_memory.interleave_width = 6;
+      tag = send_job(0, degrees.size());
+      await_job(tag, 60_000.0);
+      if (interleaved_beats < 100)
+        fail($sformatf("only %0d R beats were interleaved", interleaved_beats));
+      check_idle_registers();
+    endtask
+
+    task automatic test_backpressure();
+      int degrees [$];
+      logic [7:0] tags [3];
+      logic [7:0] reads [$];
+      logic [63:0] data;
+      u_memory.latency_min = 4;
+      u_memory.latency_max = 60;
+      u_memory.ar_ready_pct = 40;
+      u_memory.aw_ready_pct = 35;
+      u_memory.w_ready_pct = 45;
+      u_memory.r_valid_pct = 55;
+      u_memory.b_valid_pct = 40;
+      u_command.valid_pct = 50;
+      u_command.ready_pct = 40;
+
+      // Queue three jobs with register reads among them
+      for (int j = 0; j < 3; j++) begin
+        random_degrees(40, 0, 14, degrees);
+        void'(random_graph(32'h0010_0000 + 32'h1_0000 * j, 32'h0020_0000 + 32'h1_0000 * j,
+                           32'h0030_0000 + 32'h1_0000 * j, 32'h0100_0000 + 32'h10_0000 * j, 0, degrees, 2048));
+        set_bases(32'h0010_0000 + 32'h1_0000 * j, 32'h0020_0000 + 32'h1_0000 * j,
+                  32'h0030_0000 + 32'h1_0000 * j, 32'h0100_0000 + 32'h10_0000 * j, 32'h0200_0000 + 32'h1_0000 * j);
+        tags[j] = send_job(0, degrees.size());
+        reads.push_back(send_read(REG_ID));
+        reads.push_back(send_read(REG_FEATURE_BASE));
+      end
+      foreach (reads[k])
+        await(reads[k], data);
+      for (int j = 0; j < 3; j++)
+        await_job(tags[j], 150_000.0);
+
+      // Interleaved beats under the same pressure
+      u_memory.interleave = 1;
+      u_memory.interleave_width = 4;
+      random_degrees(40, 0, 8, degrees);
+      void'(random_graph(32'h0014_0000, 32'h0024_0000, 32'h0034_0000, 32'h0140_0000, 0, degrees, 2048));
+      set_bases(32'h0014_0000, 32'h0024_0000, 32'h0034_0000, 32'h0140_0000, 32'h0204_0000);
+      tags[0] = send_job(0, degrees.size());
+      await_job(tags[0], 150_000.0);
+      check_idle_registers();
+    endtask
+
+    task automatic test_errors();
+      logic [63:0] data;
+      logic [31:0] value;
+      int degrees [$];
+      logic [31:0] indices [$];
+      logic [15:0] weights [$];
+      logic [7:0] tag;
+      set_bases(32'h0010_0000, 32'h0011_0000, 32'h0012_0000, 32'h0100_0000, 32'h0200_0000);
+
+      // Misaligned bases leave the registers unchanged
+      note("errors: misaligned bases");
+      write_register(REG_FEATURE_BASE, 32'h0000_0FC0);
+      write_register(REG_FEATURE_BASE, 32'h0000_0010);
+      write_register(REG_OUTPUT_BASE, 32'hFFFF_FFC0);
+      write_register(REG_ROWPTR_BASE, 32'h0010_0004);
+      write_register(REG_INDEX_BASE, 32'h0011_0010);
+      write_register(REG_WEIGHT_BASE, 32'h0012_0002);
+      for (int k = 1; k <= 5; k++)
+        read_register(k[7:0], value);
+
+      // Unknown and read-only registers
+      note("errors: unknown and read-only registers");
+      write_register(REG_ID, 32'h1234_5678);
+      write_register(REG_STATUS, 32'h0);
+      write_register(REG_ROWS, 32'h0);
+      write_register(8'h06, 32'h0);
+      write_register(8'hFF, 32'h0);
+      read_register(8'h07, value);
+      read_register(8'h0A, value);
+      read_register(8'hFF, value);
+      read_register(REG_ID, value);
+
+      // Bad opcodes and lengths, each followed by a good packet
+      note("errors: bad opcodes and lengths");
+      await(send_bad(4'd0, 4'd0), data);
+      await(send_bad(4'd4, 4'd2), data);
+      await(send_bad(4'd15, 4'd15), data);
+      await(send_bad(OP_WRITE, 4'd1), data);
+      await(send_bad(OP_READ, 4'd3), data);
+      await(send_bad(OP_JOB, 4'd0), data);
+      read_register(REG_ID, value);
+      await(send_bad(OP_JOB, 4'd2), data);
+      read_register(REG_FEATURE_BASE, value);
+
+      // Read error on a feature row
+      note("errors: rresp on a feature row");
+      random_degrees(12, 1, 4, degrees);
+      void'(random_graph(32'h0010_0000, 32'h0011_0000, 32'h0012_0000, 32'h0100_0000, 0, degrees, 256));
+      u_memory.read_error[(32'h0100_0000 + 128 * memory_read32(32'h0011_0000 + 4 * 3) + 64) >> 5] = 1;
+      tag = send_job(0, degrees.size());
+      await_job(tag, 40_000.0);
+      u_memory.read_error.delete();
+
+      // Read error on an index beat
+      note("errors: rresp on a structure read");
+      random_degrees(12, 1, 4, degrees);
+      void'(random_graph(32'h0010_0000, 32'h0011_0000, 32'h0012_0000, 32'h0100_0000, 0, degrees, 256));
+      u_memory.read_error[32'h0011_0000 >> 5] = 1;
+      tag = send_job(0, degrees.size());
+      await_job(tag, 40_000.0);
+      u_memory.read_error.delete();
+
+      // Write error on one output row
+      note("errors: bresp on an output row");
+      random_degrees(12, 0, 4, degrees);
+      void'(random_graph(32'h0010_0000, 32'h0011_0000, 32'h0012_0000, 32'h0100_0000, 0, degrees, 256));
+      u_memory.write_error[32'h0200_0000 + 128 * 5] = 1;
+      tag = send_job(0, degrees.size());
+      await_job(tag, 40_000.0);
+      u_memory.write_error.delete();
+
+      // Output and feature addresses that wrap at 2^32
+      note("errors: addresses wrapping at 2^32");
+      write_register(REG_FEATURE_BASE, 32'hFFF0_0000);
+      write_register(REG_OUTPUT_BASE, 32'hFFFF_FF80);
+      degrees = '{1, 2, 0, 1};
+      indices = '{8190, 8191, 9000, 9001};
+      weights = '{16'h3F80, 16'h4000, 16'hBF80, 16'h3E00};
+      foreach (indices[k])
+        write_random_row(32'hFFF0_0000, indices[k], 120, 130);
+      write_structure(32'h0010_0000, 32'h0011_0000, 32'h0012_0000, 0, degrees, indices, weights);
+      tag = send_job(0, 4);
+      await_job(tag, 40_000.0);
+      for (int d = 0; d < 4; d++)
+        if (!memory.exists((32'hFFFF_FF80 + 128 * d) >> 5))
+          fail($sformatf("no row written at %h", 32'hFFFF_FF80 + 128 * d));
+      check_idle_registers();
+    endtask
+
+    task automatic test_degrees();
+      int degrees [$];
+      logic [31:0] indices [$];
+      logic [15:0] weights [$];
+      logic [7:0] tag;
+
+      // Degree 0, 1 and 2 destinations back to back, then slot reuse
+      note("degrees: 0, 1 and 2 back to back, 300 of degree 1, one of 96");
+      degrees = '{0, 1, 0, 1, 1, 0, 0, 1, 2, 2, 0, 2, 1, 1, 2, 96, 0, 1, 3};
+      repeat (300)
+        degrees.push_back(1);
+      repeat (20)
+        degrees.push_back(0);
+      void'(random_graph(32'h0010_0FC0, 32'h0020_0FE0, 32'h0030_0FC0, 32'h0100_0000, 5, degrees, 4096));
+      set_bases(32'h0010_0FC0, 32'h0020_0FE0, 32'h0030_0FC0, 32'h0100_0000, 32'h0200_0000);
+      tag = send_job(5, degrees.size());
+      await_job(tag, 100_000.0);
+
+      // One neighbour twice in a destination, same weight
+      note("degrees: repeated neighbour");
+      degrees = '{3, 1, 2};
+      indices = '{7, 9, 7, 11, 11, 11};
+      weights = '{16'h3FC0, 16'h4040, 16'h3FC0, 16'hC000, 16'hC000, 16'hC000};
+      foreach (indices[k])
+        write_random_row(32'h0100_0000, indices[k], 120, 130);
+      write_structure(32'h0040_0000, 32'h0041_0000, 32'h0042_0000, 0, degrees, indices, weights);
+      set_bases(32'h0040_0000, 32'h0041_0000, 32'h0042_0000, 32'h0100_0000, 32'h0210_0000);
+      tag = send_job(0, 3);
+      await_job(tag, 40_000.0);
+
+      // Decreasing row pointer at the last destination
+      note("degrees: decreasing row pointer");
+      degrees = '{2, 3, 1};
+      indices = '{20, 21, 22, 23, 24, 25};
+      weights = '{16'h3F80, 16'h3F80, 16'h4000, 16'h4000, 16'h4000, 16'hBF80};
+      foreach (indices[k])
+        write_random_row(32'h0100_0000, indices[k], 120, 130);
+      write_structure(32'h0043_0000, 32'h0044_0000, 32'h0045_0000, 0, degrees, indices, weights);
+      memory_write32(32'h0043_0000 + 4 * 4, 32'd4);
+      memory_write32(32'h0043_0000 + 4 * 3, 32'd6);
+      set_bases(32'h0043_0000, 32'h0044_0000, 32'h0045_0000, 32'h0100_0000, 32'h0220_0000);
+      tag = send_job(0, 4);
+      await_job(tag, 40_000.0);
+
+      // Decreasing row pointer in the middle, later rows reread earlier edges
+      note("degrees: decreasing row pointer in the middle");
+      memory_write32(32'h0043_0000 + 4 * 0, 32'd0);
+      memory_write32(32'h0043_0000 + 4 * 1, 32'd4);
+      memory_write32(32'h0043_0000 + 4 * 2, 32'd2);
+      memory_write32(32'h0043_0000 + 4 * 3, 32'd6);
+      memory_write32(32'h0043_0000 + 4 * 4, 32'd6);
+      tag = send_job(0, 4);
+      await_job(tag, 40_000.0);
+      check_idle_registers();
+    endtask
+
+    task automatic test_arith();
+      logic [15:0] values [64];
+      logic [31:0] indices [$];
+      logic [15:0] weights [$];
+      int degrees [$];
+      logic [7:0] tag;
+      logic [15:0] seen, expected;
+      int mismatches;
+      mismatches = 0;
+
+      // Products at the range ends and random patterns, one edge each
+      note("arith: 64 product groups from the model's vectors");
+      /*verilator unroll_disable*/
+      for (int g = 0; g < 64; g++) begin
+        /*verilator unroll_disable*/
+        for (int k = 0; k < 64; k++)
+          values[k] = mul_vectors[1 + 64 * g + k][63:48];
+        write_row(32'h0100_0000, g, values);
+        indices.push_back(g);
+        weights.push_back(mul_vectors[1 + 64 * g][79:64]);
+        degrees.push_back(1);
+      end
+      write_structure(32'h0010_0000, 32'h0011_0000, 32'h0012_0000, 0, degrees, indices, weights);
+      set_bases(32'h0010_0000, 32'h0011_0000, 32'h0012_0000, 32'h0100_0000, 32'h0200_0000);
+      tag = send_job(0, 64);
+      await_job(tag, 40_000.0);
+      /*verilator unroll_disable*/
+      for (int g = 0; g < 64; g++) begin
+        /*verilator unroll_disable*/
+        for (int k = 0; k < 64; k++) begin
+          seen = memory_read16(32'h0200_0000 + 128 * g + 2 * k);
+          expected = mul_vectors[1 + 64 * g + k][15:0];
+          if (seen != expected) begin
+            mismatches++;
+            if (mismatches < 10)
+              fail($sformatf("arith: %h x %h written as %h, model %h", mul_vectors[1 + 64 * g][79:64],
+                             mul_vectors[1 + 64 * g + k][63:48], seen, expected));
+          end
+        end
+      end
+
+      // Sums of two BF16 values with weight 1.0
+      note("arith: 1024 sums from the model's vectors");
+      indices.delete();
+      weights.delete();
+      degrees.delete();
+      /*verilator unroll_disable*/
+      for (int d = 0; d < ADD_BF16_COUNT / 64; d++) begin
+        /*verilator unroll_disable*/
+        for (int k = 0; k < 64; k++)
+          values[k] = add_vectors[1 + 64 * d + k][95:80];
+        write_row(32'h0100_0000, 100 + 2 * d, values);
+        /*verilator unroll_disable*/
+        for (int k = 0; k < 64; k++)
+          values[k] = add_vectors[1 + 64 * d + k][63:48];
+        write_row(32'h0100_0000, 101 + 2 * d, values);
+        indices.push_back(100 + 2 * d);
+        indices.push_back(101 + 2 * d);
+        weights.push_back(16'h3F80);
+        weights.push_back(16'h3F80);
+        degrees.push_back(2);
+      end
+      write_structure(32'h0013_0000, 32'h0014_0000, 32'h0015_0000, 0, degrees, indices, weights);
+      set_bases(32'h0013_0000, 32'h0014_0000, 32'h0015_0000, 32'h0100_0000, 32'h0210_0000);
+      tag = send_job(0, degrees.size());
+      await_job(tag, 40_000.0);
+      /*verilator unroll_disable*/
+      for (int d = 0; d < ADD_BF16_COUNT / 64; d++) begin
+        /*verilator unroll_disable*/
+        for (int k = 0; k < 64; k++) begin
+          seen = memory_read16(32'h0210_0000 + 128 * d + 2 * k);
+          expected = fp32_to_bf16(add_vectors[1 + 64 * d + k][31:0]);
+          if (seen != expected) begin
+            mismatches++;
+            if (mismatches < 10)
+              fail($sformatf("arith: %h + %h written as %h, model %h", add_vectors[1 + 64 * d + k][95:64],
+                             add_vectors[1 + 64 * d + k][63:32], seen, expected));
+          end
+        end
+      end
+
+      // Random bit patterns, several edges each
+      note("arith: random bit patterns");
+      indices.delete();
+      weights.delete();
+      random_degrees(40, 1, 6, degrees);
+      foreach (degrees[d])
+        for (int e = 0; e < degrees[d]; e++) begin
+          /*verilator unroll_disable*/
+          for (int k = 0; k < 64; k++)
+            values[k] = 16'($urandom);
+          write_row(32'h0100_0000, 200 + indices.size(), values);
+          indices.push_back(200 + indices.size());
+          weights.push_back(16'($urandom));
+        end
+      write_structure(32'h0016_0000, 32'h0017_0000, 32'h0018_0000, 0, degrees, indices, weights);
+      set_bases(32'h0016_0000, 32'h0017_0000, 32'h0018_0000, 32'h0100_0000, 32'h0220_0000);
+      tag = send_job(0, degrees.size());
+      await_job(tag, 40_000.0);
+      note($sformatf("arith: %0d elements differ from the model's vectors", mismatches));
+      check_idle_registers();
+    endtask
+
+    task automatic test_jobs();
+      int degrees [$];
+      logic [31:0] indices [$];
+      logic [15:0] weights [$];
+      logic [7:0] first_tag, second_tag;
+      logic [7:0] writes [$];
+      logic [7:0] status_tag, rows_tag, base_tag;
+      logic [63:0] status_word, rows_word, base_word;
+      int unsigned acknowledged_before;
+      realtime arrival;
+      bit found;
+
+      // Job 1 and its graph
+      random_degrees(24, 1, 6, degrees);
+      void'(random_graph(32'h0010_0000, 32'h0011_0000, 32'h0012_0000, 32'h0100_0000, 0, degrees, 512));
+      set_bases(32'h0010_0000, 32'h0011_0000, 32'h0012_0000, 32'h0100_0000, 32'h0200_0000);
+
+      // Job 2 reads job 1's output rows as features
+      degrees = '{2, 3, 1, 4, 2, 0, 3, 5, 4};
+      for (int e = 0; e < 24; e++) begin
+        indices.push_back((e * 7) % 24);
+        weights.push_back(random_bf16(124, 130));
+      end
+      write_structure(32'h0013_0000, 32'h0014_0000, 32'h0015_0000, 0, degrees, indices, weights);
+
+      // Queue both, with a base write between the packets
+      note("jobs: two queued jobs, the second reading the first's output");
+      first_tag = send_job(0, 24);
+      writes.push_back(send_write(REG_FEATURE_BASE, 32'h0200_0000));
+      writes.push_back(send_write(REG_ROWPTR_BASE, 32'h0013_0000));
+      writes.push_back(send_write(REG_INDEX_BASE, 32'h0014_0000));
+      writes.push_back(send_write(REG_WEIGHT_BASE, 32'h0015_0000));
+      writes.push_back(send_write(REG_OUTPUT_BASE, 32'h0300_0000));
+      second_tag = send_job(0, 9);
+      foreach (writes[k])
+        await(writes[k], base_word);
+
+      // Read registers while job 1 runs
+      while (!u_scoreboard.seen_ar)
+        @(posedge clk);
+      wait_clk(20);
+      acknowledged_before = u_scoreboard.rows_acknowledged;
+      status_tag = send_read(REG_STATUS);
+      rows_tag = send_read(REG_ROWS);
+      base_tag = send_read(REG_FEATURE_BASE);
+      expects.delete(status_tag);
+      expects.delete(rows_tag);
+      wait_response(status_tag, 4000.0, status_word, arrival, found);
+      if (!found || u_scoreboard.finished_jobs != 0)
+        fail("jobs: STATUS read while job 1 runs not answered before job 1 finished");
+      else if (status_word[59:56] != ST_OK || status_word[1:0] != 2'b11 || status_word[31:24] != 0)
+        fail($sformatf("jobs: STATUS %h while job 1 runs and job 2 waits, expected bits 1:0 set, none finished",
+                       status_word));
+      wait_response(rows_tag, 4000.0, rows_word, arrival, found);
+      if (!found || rows_word[31:0] < acknowledged_before || rows_word[31:0] > u_scoreboard.rows_checked)
+        fail($sformatf("jobs: ROWS %h while job 1 runs, expected %0d to %0d", rows_word, acknowledged_before,
+                       u_scoreboard.rows_checked));
+
+      // Job 2 runs alone once job 1 has finished
+      await(base_tag, base_word);
+      await_job(first_tag, 60_000.0);
+      while (!(u_scoreboard.active && u_scoreboard.job.tag == second_tag && u_scoreboard.seen_ar))
+        @(posedge clk);
+      status_tag = send_read(REG_STATUS);
+      expects.delete(status_tag);
+      wait_response(status_tag, 4000.0, status_word, arrival, found);
+      if (!found || u_scoreboard.finished_jobs != 1)
+        fail("jobs: STATUS read while job 2 runs not answered before job 2 finished");
+      else if (status_word[1:0] != 2'b01 || status_word[31:24] != 1 || status_word[23:16] != first_tag
+               || status_word[11:8] != ST_OK)
+        fail($sformatf("jobs: STATUS %h while job 2 runs alone, expected 1 finished, last tag %0d, bit 0 set",
+                       status_word, first_tag));
+      await_job(second_tag, 60_000.0);
+      if (u_scoreboard.results.size() != 0)
+        fail("jobs: finished jobs left without a response");
+      check_idle_registers();
+    endtask
+
+    // Assert a reset at a chosen point while a job runs
+    task automatic reset_in_traffic(input bit engine, input bit fabric, input int cycles_after_read);
+      while (!u_scoreboard.seen_ar)
+        @(posedge clk);
+      wait_clk(cycles_after_read);
+      #0.1;
+      note($sformatf("reset in traffic: rst_n %0d fab_rst_n %0d", !engine, !fabric));
+      pulse_reset(engine, fabric, reset_ns);
+    endtask
+
+    task automatic test_reset_clk();
+      int degrees [$];
+      logic [7:0] tag, cut_tag;
+      logic [31:0] value;
+      logic [63:0] data;
+      int accepted;
+
+      // rst_n alone in mid-traffic, a command waiting at its end
+      random_degrees(60, 2, 12, degrees);
+      void'(random_graph(32'h0010_0000, 32'h0011_0000, 32'h0012_0000, 32'h0100_0000, 0, degrees, 1024));
+      set_bases(32'h0010_0000, 32'h0011_0000, 32'h0012_0000, 32'h0100_0000, 32'h0200_0000);
+      tag = send_job(0, degrees.size());
+      while (!u_scoreboard.seen_ar)
+        @(posedge clk);
+      wait_clk(300);
+      #0.1;
+      rst_n = 0;
+      #(reset_ns - 2.0);
+      reset_register_model();
+      drop_jobs();
+      tag = send_read(REG_ID);
+      #2.0;
+      rst_n = 1;
+      await(tag, data);
+      for (int k = 1; k <= 5; k++)
+        read_register(k[7:0], value);
+      check_idle_registers();
+      settle(2000.0);
+
+      // The engine works after it
+      note("reset_clk: job after the reset");
+      set_bases(32'h0010_0000, 32'h0011_0000, 32'h0012_0000, 32'h0100_0000, 32'h0200_0000);
+      tag = send_job(0, degrees.size());
+      await_job(tag, 60_000.0);
+      check_idle_registers();
+
+      // A packet cut by rst_n after two words
+      note("reset_clk: packet cut after two words");
+      accepted = u_command.accepted;
+      cut_tag = new_tag();
+      u_command.send(header(OP_READ, 4'd4, cut_tag, REG_ID, 32'd0));
+      u_command.send(header(OP_WRITE, 4'd0, cut_tag, REG_FEATURE_BASE, 32'h0000_0100));
+      u_command.send(header(OP_WRITE, 4'd0, cut_tag, REG_OUTPUT_BASE, 32'h0000_0100));
+      u_command.send(header(OP_WRITE, 4'd0, cut_tag, REG_ROWPTR_BASE, 32'h0000_0100));
+      u_command.send(header(OP_WRITE, 4'd0, cut_tag, REG_WEIGHT_BASE, 32'h0000_0100));
+      wait_accepted(accepted + 2);
+      #0.1;
+      lost_tags[cut_tag] = 1;
+      pulse_reset(1, 0, reset_ns);
+      tag = send_read(REG_ID);
+      await(tag, data);
+      for (int k = 1; k <= 5; k++)
+        read_register(k[7:0], value);
+      settle(1000.0);
+
+      // Reset in the middle of queued jobs
+      note("reset_clk: reset with a job running and one queued");
+      set_bases(32'h0010_0000, 32'h0011_0000, 32'h0012_0000, 32'h0100_0000, 32'h0200_0000);
+      void'(send_job(0, degrees.size()));
+      void'(send_job(0, degrees.size()));
+      reset_in_traffic(1, 0, 150);
+      settle(3000.0);
+      set_bases(32'h0010_0000, 32'h0011_0000, 32'h0012_0000, 32'h0100_0000, 32'h0200_0000);
+      tag = send_job(0, degrees.size());
+      await_job(tag, 60_000.0);
+      check_idle_registers();
+    endtask
+
+    // Latency from a job's last B to its response, measured undisturbed
+    realtime completion_latency = 0;
+
+    task automatic short_job(output logic [7:0] tag, input int base_offset);
+      int degrees [$];
+      degrees = '{1, 2};
+      void'(random_graph(32'h0050_0000 + base_offset, 32'h0051_0000 + base_offset, 32'h0052_0000 + base_offset,
+                         32'h0100_0000, 0, degrees, 64));
+      set_bases(32'h0050_0000 + base_offset, 32'h0051_0000 + base_offset, 32'h0052_0000 + base_offset,
+                32'h0100_0000, 32'h0200_0000);
+      tag = send_job(0, 2);
+    endtask
+
+    task automatic test_reset_fab();
+      int degrees [$];
+      logic [7:0] tag, cut_tag, running_tag;
+      logic [31:0] value;
+      logic [63:0] data;
+      realtime arrival, release_time, b_time;
+      bit found;
+      string outcome;
+
+      // fab_rst_n alone in mid-traffic; the job goes on
+      note("reset_fab: fab_rst_n in mid-traffic");
+      random_degrees(60, 2, 12, degrees);
+      void'(random_graph(32'h0010_0000, 32'h0011_0000, 32'h0012_0000, 32'h0100_0000, 0, degrees, 1024));
+      set_bases(32'h0010_0000, 32'h0011_0000, 32'h0012_0000, 32'h0100_0000, 32'h0200_0000);
+      running_tag = send_job(0, degrees.size());
+      while (!u_scoreboard.seen_ar)
+        @(posedge clk);
+      wait_clk(200);
+
+      // Cut a packet after its header
+      cut_tag = new_tag();
+      u_command.send(header(OP_WRITE, 4'd2, cut_tag, REG_FEATURE_BASE, 32'h0000_0100));
+      u_command.send(header(OP_WRITE, 4'd0, cut_tag, REG_OUTPUT_BASE, 32'h0000_0100));
+      u_command.send(header(OP_WRITE, 4'd0, cut_tag, REG_ROWPTR_BASE, 32'h0000_0100));
+      wait_accepted(u_command.accepted + 1);
+      #0.1;
+      lost_tags[cut_tag] = 1;
+      pulse_reset(0, 1, reset_ns);
+      tag = send_read(REG_ID);
+      await(tag, data);
+      read_register(REG_FEATURE_BASE, value);
+      await_job(running_tag, 60_000.0);
+      check_idle_registers();
+
+      // Measure the completion latency undisturbed
+      short_job(tag, 0);
+      while (!u_scoreboard.results.exists(tag))
+        @(posedge clk);
+      b_time = u_scoreboard.last_b_time;
+      wait_response(tag, 4000.0, data, arrival, found);
+      completion_latency = arrival - b_time;
+      u_scoreboard.check_response(data, arrival);
+      job_tags.delete(tag);
+      jobs_finished++;
+      last_job_tag = tag;
+      last_job_status = 0;
+      note($sformatf("reset_fab: completion %0.2f ns after the last B", completion_latency));
+
+      // fab_rst_n in each fab_clk cycle 0 to 11 after the last B, which spans the completion push, and with
+      // rsp_ready low
+      for (int k = 0; k <= 12; k++) begin
+        short_job(tag, 32'h1000 * (k + 1));
+        u_command.hold_ready_low = (k == 12);
+        while (!u_scoreboard.results.exists(tag))
+          @(posedge clk);
+        b_time = u_scoreboard.last_b_time;
+        if (k == 12) begin
+          while (!rsp_valid)
+            @(posedge fab_clk);
+          repeat (4)
+            @(posedge fab_clk);
+        end else begin
+          repeat (k)
+            @(posedge fab_clk);
+        end
+        #0.2;
+        pulse_reset(0, 1, reset_ns);
+        release_time = $realtime;
+        u_command.hold_ready_low = 0;
+        found = u_command.take(tag, data, arrival);
+        if (!found) begin
+          wait_response(tag, 300.0, data, arrival, found);
+          if (found && (k == 12 || b_time + completion_latency < release_time))
+            fail($sformatf("reset_fab: completion of tag %0d taken at %0t after fab_rst_n at %0t", tag, arrival,
+                           release_time - reset_ns));
+        end
+        if (found)
+          u_scoreboard.check_response(data, arrival);
+        else
+          u_scoreboard.results.delete(tag);
+        job_tags.delete(tag);
+        jobs_finished++;
+        last_job_tag = tag;
+        last_job_status = 0;
+        outcome = found ? "taken" : "discarded";
+        if (k == 12)
+          note($sformatf("reset_fab: fab_rst_n with the completion held by rsp_ready low, completion %s", outcome));
+        else
+          note($sformatf("reset_fab: fab_rst_n %0d fab_clk cycles after the last B, completion %s", k, outcome));
+        check_idle_registers();
+      end
+
+      // Empty command FIFO, then a command in the first cycle after
+      note("reset_fab: reset with nothing queued");
+      wait_clk(50);
+      fab_rst_n = 0;
+      #(reset_ns);
+      tag = send_read(REG_ID);
+      fab_rst_n = 1;
+      await(tag, data);
+      short_job(tag, 32'h2_0000);
+      await_job(tag, 20_000.0);
+      check_idle_registers();
+      settle(500.0);
+    endtask
+
+    // Reset while a command word crosses between the clocks
+    task automatic reset_during_crossing(input bit engine, input bit fabric, input int point);
+      logic [7:0] tag;
+      logic [63:0] data;
+      logic [31:0] value;
+      realtime arrival;
+      int accepted;
+      bit found;
+      accepted = u_command.accepted;
+      tag = send_read(REG_ID);
+      wait_accepted(accepted + 1);
+      #(u_command.last_accept_time + 0.1 + point * period_ns - $realtime);
+      pulse_reset(engine, fabric, reset_ns);
+      if (fabric)
+        u_command.words.delete();
+
+      // The read may be answered once, or lost
+      wait_clk(100);
+      found = u_command.take(tag, data, arrival);
+      expects.delete(tag);
+      if (found && (data[63:60] != OP_READ || data[59:56] != ST_OK || data[31:0] != ID_VALUE))
+        fail($sformatf("reset during crossing: response %h", data));
+      if (u_command.take(tag, data, arrival))
+        fail($sformatf("reset during crossing: second response for tag %0d", tag));
+
+      // An access right after, then the registers
+      read_register(REG_ID, value);
+      for (int k = 1; k <= 5; k++)
+        read_register(k[7:0], value);
+    endtask
+
+    task automatic test_reset_both();
+      int degrees [$];
+      logic [7:0] tag;
+      logic [63:0] data;
+      realtime arrival;
+      for (int kind = 0; kind < 3; kind++) begin
+
+        // Random start state: traffic under pressure, reset at a random point
+        case (kind)
+          0: note("reset_both: both resets from a random state");
+          1: note("reset_both: rst_n alone from a random state");
+          default: note("reset_both: fab_rst_n alone from a random state");
+        endcase
+        u_memory.ar_ready_pct = 70;
+        u_memory.w_ready_pct = 60;
+        u_memory.latency_min = 4;
+        u_memory.latency_max = 40;
+        u_command.ready_pct = 60;
+        random_degrees(24, 0, 8, degrees);
+        void'(random_graph(32'h0010_0000, 32'h0011_0000, 32'h0012_0000, 32'h0100_0000, 0, degrees, 512));
+        set_bases(32'h0010_0000, 32'h0011_0000, 32'h0012_0000, 32'h0100_0000, 32'h0200_0000);
+        tag = send_job(0, degrees.size());
+        while (!u_scoreboard.seen_ar)
+          @(posedge clk);
+        wait_clk($urandom_range(400, 1));
+        #0.07;
+        pulse_reset(kind != 2, kind != 1, reset_ns);
+        if (kind == 2) begin
+          wait_idle(60_000.0);
+          settle(500.0);
+          if (u_command.take(tag, data, arrival))
+            u_scoreboard.check_response(data, arrival);
+          else
+            u_scoreboard.results.delete(tag);
+          job_tags.delete(tag);
+          jobs_finished++;
+          last_job_tag = tag;
+          last_job_status = 0;
+        end
+        settle(500.0);
+        check_idle_registers();
+
+        // Sweep the assertion over a command word's crossing
+        for (int point = 0; point < 16; point++)
+          reset_during_crossing(kind != 2, kind != 1, point);
+      end
+
+      // A normal job at the end
+      note("reset_both: job after the resets");
+      u_memory.ar_ready_pct = 100;
+      u_memory.w_ready_pct = 100;
+      u_command.ready_pct = 100;
+      random_degrees(30, 0, 10, degrees);
+      void'(random_graph(32'h0010_0000, 32'h0011_0000, 32'h0012_0000, 32'h0100_0000, 0, degrees, 512));
+      set_bases(32'h0010_0000, 32'h0011_0000, 32'h0012_0000, 32'h0100_0000, 32'h0200_0000);
+      tag = send_job(0, degrees.size());
+      await_job(tag, 60_000.0);
+      check_idle_registers();
+    endtask
+
+  endclass
+
+  // Main sequence
+  initial begin
+    Runs runs;
+    runs = new;
+    $timeformat(-9, 3, " ns", 12);
+    check_arithmetic();
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    note($sformatf("run %s, clk period %0.4f ns", test_name, period_ns));
+    runs.start_up();
+    case (test_name)
+      "workload": runs.test_workload(0);
+      "sharedbus": runs.test_workload(1);
+      "interleave": runs.test_interleave();
+      "backpressure": runs.test_backpressure();
+      "errors": runs.test_errors();
+      "degrees": runs.test_degrees();
+      "arith": runs.test_arith();
+      "jobs": runs.test_jobs();
+      "reset_clk": runs.test_reset_clk();
+      "reset_fab": runs.test_reset_fab();
+      "reset_both": runs.test_reset_both();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    runs.settle(200.0);
+    runs.finish_run();
+  end
+
+endmodule
