@@ -169,7 +169,7 @@ bench:
 # Mutants, on the top, whose bench reaches every level
 .PHONY: mutants
 mutants:
-	$(SIGNOFF) run -j $(THREADS) signoff/giau_gre.toml --only mutants
+	$(SIGNOFF) run -j $(THREADS) signoff/giau_gre.toml --only mutants,coverage
 
 # Protocol models, outside CI
 .PHONY: model

@@ -78,3 +78,8 @@ reason = "flops are swapped for scan flops and stitched into chains after synthe
 [power]
 workload = "test=workload"
 mode = "func"
+
+# Reset synchronizers, simulated as written
+[[mutants.keep]]
+module = "gre_reset_sync"
+reason = "Its asynchronous assertion is its function. With a mutant select on its reset net the unmutated bench saw cmd_ready fall one fab_clk edge late in test=reset_clk, because the derived reset edge was not simulated as asynchronous; the RTL as written passes."
