@@ -37,36 +37,37 @@ stay on the top's tracks.
      - Orientation
    * - Die
      - 0, 0
-     - 325.728 x 206.52
+     - 324.432 x 206.52
      -
    * - Pin band
      - 0, 0
-     - 325.728 x 12
+     - 324.432 x 12
      -
    * - West channel
      - 0, 12
-     - 10.368 wide
+     - 9.936 wide
      -
    * - ``u_tile0``, ``u_tile1``
-     - 10.368, 12 and 10.368, 115.26
+     - 9.936, 12 and 9.936, 115.26
      - 98.064 x 91.26
      - R0, pins on the east edge
    * - ``u_tile2``, ``u_tile3``
-     - 227.664, 12 and 227.664, 115.26
+     - 226.368, 12 and 226.368, 115.26
      - 98.064 x 91.26
      - MY, pins facing west
    * - Top region
-     - 120.528, 12
+     - 119.664, 12
      - 94.824 x 56.928
      - write queue at its south-west corner
    * - ``u_gather``
-     - 120.528, 80.928
+     - 119.664, 80.928
      - 94.824 x 125.55
      - R0, pins on the south edge
 
-Channels between neighbours are 12 um wide, or a little more where
-alignment rounds a partition's place up (12.096 um west and 12.312 um east of
-the centre column). The die is 1.58 times as wide as it is tall. The channel
+Channels between neighbours are 12 um wide, or a little less where
+alignment rounds a partition's place down (11.664 um west and 11.88 um east
+of the centre column), because no top channel may be wider than 12 um. The
+die is 1.57 times as wide as it is tall. The channel
 and band widths are set at the top of the top level's floorplan script, which
 derives the die and every partition position from the partitions' abstracts,
 so a new partition outline moves the rest with it.

@@ -6,8 +6,9 @@ set db [ord::get_db]
 # Derive the outline from the partitions
 # Partitions are aligned to 0.432 um, a common multiple of the site and of the M3 and M5 track
 # pitches, so their pins land on the top's tracks.
+# Round the channels down, never up, since no top channel may be wider than 12 um.
 proc snap {value} {
-  expr {ceil($value / 0.432 - 1e-6) * 0.432}
+  expr {floor($value / 0.432 + 1e-6) * 0.432}
 }
 set band 12.0
 set west_channel 10.0
