@@ -1,0 +1,92 @@
+# Giau-GRE
+
+Giau-GRE is the sparse gather-reduce engine of one HBM3 pseudo-channel. It
+walks a compressed-sparse-column graph, reads a 64-element BF16 feature row
+for every edge through a 256-bit AXI4 manager port, scales it by the edge
+weight, accumulates it in FP32 into one of 256 destination slots and writes
+finished rows back in BF16. Jobs and configuration arrive on a 64-bit
+valid/ready command stream on the fabric clock. The design is closed in
+ASAP7 at 800 MHz as three hardened levels: four reduce tiles (`gre_tile`),
+the gather partition (`gre_gather`) and the top (`giau_gre`), with 21 SRAM
+macros.
+
+![Top level after placement](runs/giau_gre_place.png)
+
+The design is **not signed off**. It has reached placement at every level,
+and clock tree and routing runs are under way. The figures below come from
+the commit named in each row.
+
+## Targets and results
+
+| Target | Specification | Measured | Run, commit |
+|---|---|---|---|
+| Sustained throughput (`bench_throughput_pct`) | at least 90% of one row per 4 cycles | 91.36% | `signoff --only bench`, c3c783f |
+| Shared-bus throughput (no target) | ceiling 91.8% | 88.57% | same |
+| Bench runs on RTL | all pass | 11 of 11 | same |
+| Coverage, lines and branches | 90% | passed (3 of 3 items) | `signoff --only coverage`, c3c783f |
+| Mutants, all and control draws | 26 of 30, 14 of 20 | 23 of 30 (open), control passed | `signoff --only mutants`, c4077c7 |
+| Cells at first synthesis | about 126,000 (tile 24,000, gather 19,000, top 11,000) | 94,303 (tile 13,368, gather 27,212, top 13,619) | `make synth-*` in a clean clone, 6e039f1 |
+| SLVT share | at most 32% | tile 19.3%, gather 3.8%, top 5.5% | same |
+| Utilization | tile 52%, gather 54% | 52.04%, 54.22% | trial placement, ef313f7 |
+| Top channels | at most 12 um | 11.664 and 11.88 um (floorplan script) | top floorplan script, 358768f |
+| Setup slack at placement, clk | within -62 ps | tile +98.4, gather +215.8, top -1,302.1 (scan_en paths, constraint since fixed) | trial placement, ef313f7 |
+| Clock skew and insertion, hold, IR drop, DRC, LVS, ECO | see the specification | not yet measured | |
+
+Placement figures are estimates with ideal clocks. SRAM timing rests on the
+kit's typical-only fakeram views with a 10% derate, so every timing figure
+that includes a macro is an estimate.
+
+## Status
+
+Closed: specification, interface, design review table, protocol models
+(`make model`), reference model, RTL of every unit, the self-checking
+testbench, constraints by mode, synthesis, floorplan, power grid, scan swap
+and stitching, and placement at every level.
+
+Open (also listed in `signoff/pending`):
+
+- The mutant score of the all draw is 23 of 30 against 26.
+- Clock trees, routing, GDS and a full `signoff run` at every level.
+- The second stepping (ECO) and its sign-off.
+- RTL freeze is not declared.
+
+## Using the repository
+
+The test command is
+
+    make ci
+
+which runs `signoff run --only lock,design,bench` at every level, mutants and
+coverage on the top, the tile through global placement, `signoff run --early`
+at every level and the floorplan check with its failing case. `.ci/run`
+installs what it needs and calls it.
+
+| Target | What it does |
+|---|---|
+| `make synth-LEVEL` | ORFS synthesis with clock gates and multi-Vt, into `build/LEVEL/1_synth.v` |
+| `make place-LEVEL` | floorplan, power grid, scan and placement stages |
+| `make model` | the two Murphi models and their planted faults (needs rumur) |
+| `make signoff` | rebuilds every level and runs `signoff` and the own checks |
+| `make check-selftest` | shows every own check failing on its bad input |
+
+Stages rerun when the content of their inputs changes. `build/` may be a link
+to a scratch disk.
+
+## Tools
+
+The project needs the installed `signoff` command (the project's sign-off;
+only `SIGNOFF PASS` is signed off), OpenROAD-flow-scripts with the ASAP7
+platform, OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog,
+KLayout and Python 3. `make model` needs Debian's `rumur`. The model's unit
+tests run with plain `python3`, since pytest is not on the machine.
+
+## Documents
+
+- `doc/specification.rst`: structure, arithmetic, partition interfaces,
+  pipeline, clocks, resets, test and floorplan summary
+- `doc/interface.rst`: ports, packets, registers, resets and ordering
+- `doc/floorplan.rst`: floorplan, pins, power grid and their derivation
+- `doc/integration.rst`: notes for chip integration
+- `doc/design_review.rst`: review cases, fixes and the tests that cover them
+- `doc/protocol_models.rst`, `doc/checks.rst`
+- `runs/`: the run table and records
