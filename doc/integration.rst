@@ -5,9 +5,8 @@ Giau-GRE is delivered as one hard block, ``giau_gre``, in ASAP7. It contains
 two hardened partitions (``gre_gather`` and four ``gre_tile``) and 21 SRAM
 macros, runs its engine on ``clk`` at 800 MHz and its command stream on
 ``fab_clk`` at 600 MHz, and connects to the pseudo-channel controller through
-one AXI4 manager port on its south edge. The planned outline is 328 um by
-224 um. It is being rederived from the first synthesis and is fixed at RTL
-freeze. Two revisions are delivered, the base and the second stepping, which
+one AXI4 manager port on its south edge. The outline, rederived from the first
+placed netlists, is 324.432 um by 206.52 um, and it is fixed at RTL freeze. Two revisions are delivered, the base and the second stepping, which
 differ only in the south-edge pin order and the AXI4 port budgets.
 
 The design is not signed off. The README holds the current state of every

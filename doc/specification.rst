@@ -501,24 +501,30 @@ first synthesis came out below the planned total of cells, and two lanes,
 which halve the lane logic of every tile, would move the design further from
 the plan.
 
-.. list-table:: Cell counts (to be filled from the first synthesis run)
+.. list-table:: Cell counts after synthesis, LANES = 4
    :header-rows: 1
 
    * - Level
      - Planned cells
-     - First synthesis, LANES = 4
+     - Synthesized cells
    * - ``gre_tile`` (each)
      - 24,000
-     - to be filled from the first synthesis run
+     - 13,368
    * - ``gre_gather``
      - 19,000
-     - to be filled from the first synthesis run
+     - 27,212
    * - ``giau_gre`` (own cells)
      - 11,000
-     - to be filled from the first synthesis run
+     - 13,619
    * - Total
      - 126,000
-     - to be filled from the first synthesis run
+     - 94,303
+
+The counts are from ``make synth-LEVEL`` at commit ``6e039f1`` (clock gates
+and multi-Vt included, before scan, tree and repair). The gather is above its
+plan because the per-ID tags, first-touch bits, row-pointer buffer and free
+lists are flops, and each tile is below its plan. The tile's very first
+synthesis gave 12,338 cells.
 
 The sustained run prints ``FIGURE throughput_pct``. It is 100 times the
 feature rows returned times 16/LANES, divided by the cycles from the first to
@@ -711,13 +717,11 @@ applied after a shift before functional use.
 Floorplan
 ---------
 
-The die is 328 um by 224 um (ratio 1.46), origin at the south-west corner.
-These are the plan's outlines, which assume 0.11 um2 per cell after scan and
-repair. They are being rederived from the first synthesis, where the gather's
-cell area came out near 3,700 um2 against the 2,300 um2 that its outline
-assumed, so its outline grows. The outline is fixed at RTL freeze. The
-derivation of every outline, utilization and track count is in the floorplan
-document (Floorplan).
+The plan's die was 328 um by 224 um, with outlines that assumed 0.11 um2 per
+cell after scan and repair. The outlines were rederived from the first
+placed netlists, where a tile's cell area came out at 1,665 um2 (against
+2,900) and the gather's at 4,253 um2 (against 2,300). The floorplan document
+(Floorplan) gives the derivation. The outline is fixed at RTL freeze.
 
 .. list-table::
    :header-rows: 1
@@ -726,34 +730,38 @@ document (Floorplan).
      - Place (x, y, um)
      - Size (um)
      - Contents
+   * - die
+     - 0, 0
+     - 324.432 x 206.52 (ratio 1.57)
+     -
    * - pin band
-     - 0 to 328, 0 to 12
+     - 0 to 324.432, 0 to 12
      - 12 tall
      - AXI4 port registers, repeaters to the pins
    * - west channel
-     - 0 to 10, 12 to 224
-     - 10 wide
+     - 0 to 9.936, 12 to 206.52
+     - 9.936 wide
      - command interface, clock and test entry
    * - ``u_tile0``, ``u_tile1``
-     - 10, 12 and 10, 124
-     - 112 x 100
+     - 9.936, 12 and 9.936, 115.26
+     - 98.064 x 91.26
      - R0, pins on the east edge
    * - ``u_tile2``, ``u_tile3``
-     - 216, 12 and 216, 124
-     - 112 x 100
+     - 226.368, 12 and 226.368, 115.26
+     - 98.064 x 91.26
      - MY, pins facing west
    * - top region
-     - 134, 12
-     - 70 x 83
+     - 119.664, 12
+     - 94.824 x 56.928
      - beat scheduler and router, evictor, write queue macro,
        configuration decoder
    * - ``u_gather``
-     - 134, 107
-     - 70 x 117
+     - 119.664, 80.928
+     - 94.824 x 125.55
      - pins on the south edge
    * - channels
      - between every pair of neighbours
-     - 12 wide
+     - 12, or 11.664 and 11.88 beside the centre column
      - top logic, repeaters and clock
 
 Utilization targets are 52% for a tile and 54% for the gather. Macros sit
@@ -768,7 +776,7 @@ enters the middle third below the top region and travels north to the
 scheduler and out through the two vertical channels to the tiles. The W, AR
 and AW port registers stand in the middle of the band below the top region in
 both revisions, so the second stepping changes only their register-to-pin
-wires. In the base revision W's 291 nets cross the line x = 216 inside the
+wires. In the base revision W's 291 nets cross the east third's boundary inside the
 pin band, which is the congestion hot spot.
 
 Partitions route M1 to M6 and put their supply pins on M6. The top routes to
