@@ -17,6 +17,9 @@ ADD_PAIRS = 4096
 ADD_BF16_PAIRS = 1024
 MAC_COUNT = 2048
 ROUND_COUNT = 2048
+CHAIN_GROUPS = 32
+ONE = 0x3F80
+MINUS_ONE = 0xBF80
 
 BF16_SPECIALS = [
     0x0000, 0x8000, 0x0001, 0x807F, 0x0040, 0x0080, 0x8080, 0x0081,
@@ -188,6 +191,116 @@ def round_cases(rng):
     return [(v, fp32_to_bf16(v)) for v in values[:ROUND_COUNT]]
 
 
+# Accumulation chains that bring the low bits of one FP32 sum into view.
+# Three edges of weight 1.0 build the accumulator exactly from BF16 pieces,
+# the fourth adds the product under test, and two edges of weight -1.0
+# cancel the upper sixteen bits of the rounded sum, so its last eight bits
+# reach the BF16 output.
+
+def bf16_piece(sign, bits, scale):
+    """BF16 of sign * bits * 2^scale, exact for bits below 256, 0 for none."""
+    if bits == 0:
+        return 0x0000
+    top = bits.bit_length() - 1
+    exponent = top + scale + 127
+    assert 1 <= exponent <= 254
+    return (sign << 15) | (exponent << 7) | ((bits << (7 - top)) & 0x7F)
+
+
+def split24(bits):
+    """Three BF16 pieces of a normal FP32 value, largest first."""
+    sign, exponent, fraction = (bits >> 31) & 1, (bits >> 23) & 0xFF, bits & 0x7FFFFF
+    significand = (1 << 23) | fraction
+    scale = exponent - 150
+    return [bf16_piece(sign, (significand >> 16) & 0xFF, scale + 16),
+            bf16_piece(sign, (significand >> 8) & 0xFF, scale + 8),
+            bf16_piece(sign, significand & 0xFF, scale)]
+
+
+def trailing_zeros24(bits):
+    significand = (1 << 23) | (bits & 0x7FFFFF)
+    return (significand & -significand).bit_length() - 1
+
+
+def chain_weight(rng, group):
+    # Even groups scale by a power of two, odd groups by a full significand
+    if group % 2 == 0:
+        return rng.choice([ONE, MINUS_ONE, 0x3A80, 0x4480, 0x3000, 0xC680])
+    return (rng.getrandbits(1) << 15) | (rng.randint(120, 134) << 7) | rng.getrandbits(7)
+
+
+def chain_vector(rng, weight, kind):
+    # Product under test, exponent kept away from both range ends
+    while True:
+        if kind == 0 and weight & 0x7F == 0:
+            element = (rng.getrandbits(1) << 15) | (rng.randint(90, 160) << 7) | rng.choice([0x00, 0x40])
+        else:
+            element = (rng.getrandbits(1) << 15) | (rng.randint(90, 160) << 7) | rng.getrandbits(7)
+        product = bf16_mul(weight, element)
+        product_exponent = (product >> 23) & 0xFF
+        if 60 <= product_exponent <= 190:
+            break
+    product_sign = product >> 31
+
+    # Accumulator at a chosen distance above or below the product
+    if kind == 0:
+        # Sticky edge: mostly a power of two less a product whose last set bit is just kept or just lost.
+        # At a distance of 25 the last bit of a product of significand 1.0 or 1.5 lands next to the sticky bit.
+        distance = trailing_zeros24(product) + rng.choice([1, 2, 2, 2, 3, 3, 3, 4])
+        if product & 0x3FFFFF == 0 and rng.random() < 0.6:
+            distance = 25
+        fraction = rng.choice([0, 0, 0, 0, 0, 0x7FFFFF, rng.getrandbits(23)])
+        sign = product_sign ^ (0 if rng.random() < 0.2 else 1)
+    elif kind == 1:
+        # Carry out of the top bit, rounding at the high position
+        distance = rng.choice([0, 0, 1, 1, 2, 3, rng.randint(4, 26)])
+        fraction = (0x7F << 16) | rng.getrandbits(16) if rng.random() < 0.7 else rng.getrandbits(23)
+        sign = product_sign
+    elif kind == 2:
+        # Halfway and near-halfway points at every rounding position
+        distance = rng.randint(-26, 26)
+        fraction = rng.choice([0, 0x7FFFFF, 1, rng.getrandbits(23)])
+        sign = product_sign ^ rng.getrandbits(1)
+    else:
+        distance = rng.randint(-30, 30)
+        fraction = rng.getrandbits(23)
+        sign = rng.getrandbits(1)
+    exponent = min(200, max(40, product_exponent + distance))
+    running = (sign << 31) | (exponent << 23) | fraction
+
+    # Build the accumulator, add the product, cancel the upper part
+    elements = split24(running)
+    weights = [ONE, ONE, ONE, weight, MINUS_ONE, MINUS_ONE]
+    total = None
+    for piece in elements:
+        total = bf16_mul(ONE, piece) if total is None else fp32_add(total, bf16_mul(ONE, piece))
+    assert total == running
+    rounded = fp32_add(total, product)
+    elements.append(element)
+    if (rounded >> 23) & 0xFF >= 40:
+        pieces = split24(rounded)
+        cancel = pieces[:2]
+    else:
+        cancel = [0x0000, 0x0000]
+    elements.extend(cancel)
+    total = rounded
+    for piece in cancel:
+        total = fp32_add(total, bf16_mul(MINUS_ONE, piece))
+    return weights, elements, fp32_to_bf16(total)
+
+
+def chain_groups(rng):
+    groups = []
+    for group in range(CHAIN_GROUPS):
+        weight = chain_weight(rng, group)
+        columns = []
+        for column in range(ROW):
+            weights, elements, result = chain_vector(rng, weight, (group // 2 + column) % 4)
+            columns.append((elements, result))
+        groups.append((weights, columns))
+    return groups
+
+
 def write_hex(path, width_digits, words):
     with open(path, "w") as handle:
         handle.write(HEADER + "\n")
@@ -223,6 +336,14 @@ def main():
     # FP32 word and its BF16 eviction
     words = [(value << 16) | result for value, result in round_cases(rng)]
     write_hex(os.path.join(args.out, "arith_round.hex"), 12, words)
+
+    # Six weights per destination, then six elements and the BF16 result per column
+    words = []
+    for weights, columns in chain_groups(random.Random(SEED + 1)):
+        words.append(sum(w << (16 * (6 - k)) for k, w in enumerate(weights)))
+        for elements, result in columns:
+            words.append(sum(x << (16 * (6 - k)) for k, x in enumerate(elements)) | result)
+    write_hex(os.path.join(args.out, "arith_chain.hex"), 28, words)
 
 
 if __name__ == "__main__":

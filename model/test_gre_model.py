@@ -135,6 +135,21 @@ def test_decreasing_pointer():
     assert rows[0] == [0] * 64
 
 
+def test_chain_pieces_exact():
+    import make_cases
+    rng = random.Random(11)
+    for _ in range(2000):
+        value = (rng.getrandbits(1) << 31) | (rng.randint(40, 200) << 23) | rng.getrandbits(23)
+        high, middle, low = make_cases.split24(value)
+        total = m.bf16_mul(make_cases.ONE, high)
+        for piece in (middle, low):
+            total = m.fp32_add(total, m.bf16_mul(make_cases.ONE, piece))
+        assert total == value
+        rest = m.fp32_add(m.fp32_add(value, m.bf16_mul(make_cases.MINUS_ONE, high)),
+                          m.bf16_mul(make_cases.MINUS_ONE, middle))
+        assert rest == (m.bf16_to_fp32(low) if low else 0), hex(value)
+
+
 if __name__ == "__main__":
     tests = [value for name, value in sorted(globals().items()) if name.startswith("test_")]
     failed = 0

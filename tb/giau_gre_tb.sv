@@ -666,10 +666,15 @@ module giau_gre_tb;
       note($sformatf("%0d feature rows in %0d cycles", u_scoreboard.feature_beats / 4, span));
       if (u_scoreboard.feature_beats != 4 * edges)
         fail($sformatf("%0d feature beats returned, %0d expected", u_scoreboard.feature_beats, 4 * edges));
-      if (shared)
+      if (shared) begin
         $display("FIGURE shared_bus_throughput_pct %0.2f", percent);
-      else
+      end else begin
         $display("FIGURE throughput_pct %0.2f", percent);
+
+        // Hold the sustained graph to the required 90% of peak
+        if (percent < 90.0)
+          fail($sformatf("workload: throughput %0.2f%% of peak, at least 90%% required", percent));
+      end
       $display("FIGURE cycles %0d", span);
       check_idle_registers();
     endtask
@@ -677,7 +682,7 @@ module giau_gre_tb;
     task automatic test_interleave();
       int degrees [$];
       logic [7:0] tag;
-      int unsigned switches;
+      int unsigned switches, batches;
 
       // Eight first beats of eight IDs back to back, all bank 0
       note("interleave: round robin over 8 bursts, degree 1");
@@ -728,7 +733,75 @@ module giau_gre_tb;
       await_job(tag, 60_000.0);
       if (interleaved_beats < 100)
         fail($sformatf("only %0d R beats were interleaved", interleaved_beats));
+
+      // Beat orders from the protocol models, each over batches of three rows
+      u_memory.latency_min = 30;
+      u_memory.latency_max = 30;
+      u_memory.interleave = 3;
+      u_memory.script_width = 3;
+      u_memory.script_low = 32'h0104_0000;
+      scripted_job("beat 0 of two rows of one destination back to back, a third row whole, then the rest", 3,
+                   '{0, 1, 2, 2, 2, 2, 0, 0, 0, 1, 1, 1});
+      scripted_job("a beat three cycles after a same-bank beat of another row of one destination", 3,
+                   '{0, 0, 0, 1, 0, 1, 1, 1, 2, 2, 2, 2});
+      scripted_job("a beat three cycles after a same-bank beat of another destination", 1,
+                   '{0, 0, 0, 1, 0, 1, 1, 1, 2, 2, 2, 2});
+      scripted_job("same-bank beats of three rows three cycles apart, gaps between", 3,
+                   '{0, -1, -1, 1, -1, -1, 2, 0, -1, 1, -1, 2, 0, 1, 2, 0, 1, 2, 0, 1, 2});
+      u_memory.interleave = 0;
+      u_memory.script.delete();
+
+      // Evictions of degree 0 destinations while index and weight beats fill R
+      note("interleave: degree 0 destinations evicted during a long run of structure beats");
+      degrees.delete();
+      repeat (12)
+        degrees.push_back(0);
+      repeat (20)
+        degrees.push_back(48);
+      void'(random_graph(32'h001C_0000, 32'h001D_0000, 32'h001E_0000, 32'h0104_0000, 0, degrees, 1024));
+      set_bases(32'h001C_0000, 32'h001D_0000, 32'h001E_0000, 32'h0104_0000, 32'h0205_0000);
+      switches = u_scoreboard.structure_runs;
+      tag = send_job(0, degrees.size());
+      await_job(tag, 40_000.0);
+      if (u_scoreboard.structure_runs == switches)
+        fail("interleave: no run of 32 structure beats on R");
+
+      // Every other row pointer pair decreasing, so each destination restarts the edge stream and its index and
+      // weight beats fill R while the destination before it is evicted
+      note("interleave: edge stream restarted at every other destination, evictions during structure beats");
+      degrees = '{910};
+      void'(random_graph(32'h001C_0000, 32'h001D_0000, 32'h001E_0000, 32'h0104_0000, 0, degrees, 1024));
+      for (int d = 0; d <= 12; d++)
+        memory_write32(32'h001C_0000 + 4 * d, (d % 2 == 0) ? 75 * d : 75 * d + 85);
+      set_bases(32'h001C_0000, 32'h001D_0000, 32'h001E_0000, 32'h0104_0000, 32'h0206_0000);
+      u_memory.latency_min = 60;
+      u_memory.latency_max = 60;
+      switches = u_scoreboard.structure_runs;
+      tag = send_job(0, 12);
+      await_job(tag, 40_000.0);
+      note($sformatf("interleave: %0d runs of 32 structure beats", u_scoreboard.structure_runs - switches));
+      if (u_scoreboard.structure_runs == switches)
+        fail("interleave: no run of 32 structure beats on R");
       check_idle_registers();
+    endtask
+
+    // One job of 12 destinations whose rows return in scripted batches
+    task automatic scripted_job(input string title, input int degree, input int order [$]);
+      int degrees [$];
+      logic [7:0] tag;
+      int unsigned batches;
+      note($sformatf("interleave: %s", title));
+      degrees.delete();
+      repeat (12 * 3 / degree)
+        degrees.push_back(degree);
+      void'(random_graph(32'h001C_0000, 32'h001D_0000, 32'h001E_0000, 32'h0104_0000, 0, degrees, 256));
+      set_bases(32'h001C_0000, 32'h001D_0000, 32'h001E_0000, 32'h0104_0000, 32'h0204_0000);
+      u_memory.script = order;
+      batches = u_memory.scripted_batches;
+      tag = send_job(0, degrees.size());
+      await_job(tag, 40_000.0);
+      if (u_memory.scripted_batches - batches < 12)
+        fail($sformatf("interleave: only %0d scripted batches of three rows", u_memory.scripted_batches - batches));
     endtask
 
     task automatic test_backpressure();
@@ -863,6 +936,7 @@ module giau_gre_tb;
     endtask
 
     task automatic test_degrees();
+      logic [31:0] index_base, weight_base;
       int degrees [$];
       logic [31:0] indices [$];
       logic [15:0] weights [$];
@@ -915,10 +989,60 @@ module giau_gre_tb;
       memory_write32(32'h0043_0000 + 4 * 4, 32'd6);
       tag = send_job(0, 4);
       await_job(tag, 40_000.0);
+
+      // Two decreasing pairs of a long job, met while earlier rows are still being read
+      note("degrees: decreasing row pointers in the middle of a long job");
+      random_degrees(48, 3, 8, degrees);
+      void'(random_graph(32'h0047_0000, 32'h0047_4000, 32'h0047_8000, 32'h0100_0000, 0, degrees, 1024));
+      memory_write32(32'h0047_0000 + 4 * 21, memory_read32(32'h0047_0000 + 4 * 20) - 32'd3);
+      memory_write32(32'h0047_0000 + 4 * 36, memory_read32(32'h0047_0000 + 4 * 35) - 32'd1);
+      set_bases(32'h0047_0000, 32'h0047_4000, 32'h0047_8000, 32'h0100_0000, 32'h0230_0000);
+      tag = send_job(0, degrees.size());
+      await_job(tag, 40_000.0);
+
+      // Row pointer, index and weight reads across 4 KB, the first destination on and around the boundary
+      foreach (boundary_firsts[k]) begin
+        note($sformatf("degrees: row pointers from byte %h of a 4 KB page", 4 * boundary_firsts[k]));
+        random_degrees(12 + k, 0, 5, degrees);
+        index_base = 32'h0049_1000 - 32'h20 * (k + 1);
+        weight_base = 32'h004A_1000 - 32'h20 * (k % 3 + 1);
+        void'(random_graph(32'h0048_0000, index_base, weight_base, 32'h0100_0000, boundary_firsts[k], degrees, 1024));
+        set_bases(32'h0048_0000, index_base, weight_base, 32'h0100_0000, 32'h0240_0000);
+        tag = send_job(boundary_firsts[k], degrees.size());
+        await_job(tag, 40_000.0);
+      end
+
+      // Degree 1 and degree 0 destinations on reused slots, with W held off at times so slots pile up
+      note("degrees: 600 destinations of degree 1 and 0 on reused slots, W held off at times");
+      degrees.delete();
+      for (int d = 0; d < 600; d++)
+        degrees.push_back((d % 3 == 2) ? 0 : 1);
+      void'(random_graph(32'h004B_0000, 32'h004C_0000, 32'h004D_0000, 32'h0110_0000, 0, degrees, 1024));
+      set_bases(32'h004B_0000, 32'h004C_0000, 32'h004D_0000, 32'h0110_0000, 32'h0250_0000);
+      u_memory.latency_min = 20;
+      u_memory.latency_max = 60;
+      u_memory.w_ready_pct = 0;
+      tag = send_job(0, degrees.size());
+      repeat (2) begin
+        wait_clk(1500);
+        u_memory.w_ready_pct = 100;
+        wait_clk(300);
+        u_memory.w_ready_pct = 0;
+      end
+      u_memory.w_ready_pct = 100;
+      await_job(tag, 60_000.0);
       check_idle_registers();
     endtask
 
+    int boundary_firsts [$] = '{1016, 1017, 1020, 1023, 1015, 1008, 2040, 1012};
+
+    // Vector of column k when the elements of each beat are rotated by r places
+    function automatic int rotated(int k, int r);
+      return 16 * (k / 16) + (k % 16 + r) % 16;
+    endfunction
+
     task automatic test_arith();
+      int vector;
       logic [15:0] values [64];
       logic [31:0] indices [$];
       logic [15:0] weights [$];
@@ -928,54 +1052,59 @@ module giau_gre_tb;
       int mismatches;
       mismatches = 0;
 
-      // Products at the range ends and random patterns, one edge each
-      note("arith: 64 product groups from the model's vectors");
+      // Products at the range ends and random patterns, one edge each, every vector through all 16 element
+      // positions of its beat
+      note("arith: 64 product groups from the model's vectors, 16 rotations");
       /*verilator unroll_disable*/
-      for (int g = 0; g < 64; g++) begin
+      for (int r = 0; r < 16; r++) begin
         /*verilator unroll_disable*/
-        for (int k = 0; k < 64; k++)
-          values[k] = mul_vectors[1 + 64 * g + k][63:48];
-        write_row(32'h0100_0000, g, values);
-        indices.push_back(g);
-        weights.push_back(mul_vectors[1 + 64 * g][79:64]);
-        degrees.push_back(1);
+        for (int g = 0; g < 64; g++) begin
+          /*verilator unroll_disable*/
+          for (int k = 0; k < 64; k++)
+            values[k] = mul_vectors[1 + 64 * g + rotated(k, r)][63:48];
+          write_row(32'h0100_0000, 64 * r + g, values);
+          indices.push_back(64 * r + g);
+          weights.push_back(mul_vectors[1 + 64 * g][79:64]);
+          degrees.push_back(1);
+        end
       end
       write_structure(32'h0010_0000, 32'h0011_0000, 32'h0012_0000, 0, degrees, indices, weights);
       set_bases(32'h0010_0000, 32'h0011_0000, 32'h0012_0000, 32'h0100_0000, 32'h0200_0000);
-      tag = send_job(0, 64);
+      tag = send_job(0, degrees.size());
       await_job(tag, 40_000.0);
       /*verilator unroll_disable*/
-      for (int g = 0; g < 64; g++) begin
+      for (int d = 0; d < 1024; d++) begin
         /*verilator unroll_disable*/
         for (int k = 0; k < 64; k++) begin
-          seen = memory_read16(32'h0200_0000 + 128 * g + 2 * k);
-          expected = mul_vectors[1 + 64 * g + k][15:0];
+          vector = 1 + 64 * (d % 64) + rotated(k, d / 64);
+          seen = memory_read16(32'h0200_0000 + 128 * d + 2 * k);
+          expected = mul_vectors[vector][15:0];
           if (seen != expected) begin
             mismatches++;
             if (mismatches < 10)
-              fail($sformatf("arith: %h x %h written as %h, model %h", mul_vectors[1 + 64 * g][79:64],
-                             mul_vectors[1 + 64 * g + k][63:48], seen, expected));
+              fail($sformatf("arith: %h x %h written as %h, model %h", mul_vectors[vector][79:64],
+                             mul_vectors[vector][63:48], seen, expected));
           end
         end
       end
 
-      // Sums of two BF16 values with weight 1.0
-      note("arith: 1024 sums from the model's vectors");
+      // Sums of two BF16 values with weight 1.0, 16 rotations
+      note("arith: 1024 sums from the model's vectors, 16 rotations");
       indices.delete();
       weights.delete();
       degrees.delete();
       /*verilator unroll_disable*/
-      for (int d = 0; d < ADD_BF16_COUNT / 64; d++) begin
+      for (int d = 0; d < 16 * ADD_BF16_COUNT / 64; d++) begin
         /*verilator unroll_disable*/
         for (int k = 0; k < 64; k++)
-          values[k] = add_vectors[1 + 64 * d + k][95:80];
-        write_row(32'h0100_0000, 100 + 2 * d, values);
+          values[k] = add_vectors[1 + 64 * (d % 16) + rotated(k, d / 16)][95:80];
+        write_row(32'h0100_0000, 1100 + 2 * d, values);
         /*verilator unroll_disable*/
         for (int k = 0; k < 64; k++)
-          values[k] = add_vectors[1 + 64 * d + k][63:48];
-        write_row(32'h0100_0000, 101 + 2 * d, values);
-        indices.push_back(100 + 2 * d);
-        indices.push_back(101 + 2 * d);
+          values[k] = add_vectors[1 + 64 * (d % 16) + rotated(k, d / 16)][63:48];
+        write_row(32'h0100_0000, 1101 + 2 * d, values);
+        indices.push_back(1100 + 2 * d);
+        indices.push_back(1101 + 2 * d);
         weights.push_back(16'h3F80);
         weights.push_back(16'h3F80);
         degrees.push_back(2);
@@ -985,16 +1114,17 @@ module giau_gre_tb;
       tag = send_job(0, degrees.size());
       await_job(tag, 40_000.0);
       /*verilator unroll_disable*/
-      for (int d = 0; d < ADD_BF16_COUNT / 64; d++) begin
+      for (int d = 0; d < 16 * ADD_BF16_COUNT / 64; d++) begin
         /*verilator unroll_disable*/
         for (int k = 0; k < 64; k++) begin
+          vector = 1 + 64 * (d % 16) + rotated(k, d / 16);
           seen = memory_read16(32'h0210_0000 + 128 * d + 2 * k);
-          expected = fp32_to_bf16(add_vectors[1 + 64 * d + k][31:0]);
+          expected = fp32_to_bf16(add_vectors[vector][31:0]);
           if (seen != expected) begin
             mismatches++;
             if (mismatches < 10)
-              fail($sformatf("arith: %h + %h written as %h, model %h", add_vectors[1 + 64 * d + k][95:64],
-                             add_vectors[1 + 64 * d + k][63:32], seen, expected));
+              fail($sformatf("arith: %h + %h written as %h, model %h", add_vectors[vector][95:64],
+                             add_vectors[vector][63:32], seen, expected));
           end
         end
       end
@@ -1017,6 +1147,43 @@ module giau_gre_tb;
       set_bases(32'h0016_0000, 32'h0017_0000, 32'h0018_0000, 32'h0100_0000, 32'h0220_0000);
       tag = send_job(0, degrees.size());
       await_job(tag, 40_000.0);
+
+      // Accumulation chains through every element position, returned in edge order
+      note($sformatf("arith: %0d accumulation chains of %0d edges", 64 * CHAIN_GROUPS, CHAIN_EDGES));
+      indices.delete();
+      weights.delete();
+      degrees.delete();
+      /*verilator unroll_disable*/
+      for (int g = 0; g < CHAIN_GROUPS; g++) begin
+        for (int k = 0; k < CHAIN_EDGES; k++) begin
+          /*verilator unroll_disable*/
+          for (int c = 0; c < 64; c++)
+            values[c] = chain_element(g, c, k);
+          write_row(32'h0103_0000, indices.size(), values);
+          indices.push_back(indices.size());
+          weights.push_back(chain_weight(g, k));
+        end
+        degrees.push_back(CHAIN_EDGES);
+      end
+      write_structure(32'h0019_0000, 32'h001A_0000, 32'h001B_0000, 0, degrees, indices, weights);
+      set_bases(32'h0019_0000, 32'h001A_0000, 32'h001B_0000, 32'h0103_0000, 32'h0230_0000);
+      u_memory.latency_min = 40;
+      u_memory.latency_max = 40;
+      tag = send_job(0, degrees.size());
+      await_job(tag, 40_000.0);
+      /*verilator unroll_disable*/
+      for (int g = 0; g < CHAIN_GROUPS; g++) begin
+        /*verilator unroll_disable*/
+        for (int c = 0; c < 64; c++) begin
+          seen = memory_read16(32'h0230_0000 + 128 * g + 2 * c);
+          if (seen != chain_result(g, c)) begin
+            mismatches++;
+            if (mismatches < 10)
+              fail($sformatf("arith: chain %0d column %0d written as %h, model %h", g, c, seen,
+                             chain_result(g, c)));
+          end
+        end
+      end
       note($sformatf("arith: %0d elements differ from the model's vectors", mismatches));
       check_idle_registers();
     endtask
@@ -1027,6 +1194,7 @@ module giau_gre_tb;
       logic [15:0] weights [$];
       logic [7:0] first_tag, second_tag;
       logic [7:0] writes [$];
+      logic [7:0] queued [$];
       logic [7:0] status_tag, rows_tag, base_tag;
       logic [63:0] status_word, rows_word, base_word;
       int unsigned acknowledged_before;
@@ -1097,6 +1265,69 @@ module giau_gre_tb;
       if (u_scoreboard.results.size() != 0)
         fail("jobs: finished jobs left without a response");
       check_idle_registers();
+
+      // More responses than the crossing holds, first behind rsp_ready low, then behind a random rsp_ready
+      note("jobs: 14 packets answered while rsp_ready is low");
+      u_command.hold_ready_low = 1;
+      response_burst(14);
+      note("jobs: 24 packets answered under a random rsp_ready");
+      u_command.ready_pct = 20;
+      response_burst(24);
+      u_command.ready_pct = 100;
+
+      // Three jobs back to back, each ending on degree 1 and degree 0 destinations
+      note("jobs: three queued jobs, each ending with its last decrements in flight");
+      for (int j = 0; j < 3; j++) begin
+        random_degrees(10, 2, 9, degrees);
+        degrees.push_back(1);
+        degrees.push_back(0);
+        degrees.push_back(1);
+        void'(random_graph(32'h0060_0000 + 32'h1000 * j, 32'h0061_0000 + 32'h1000 * j, 32'h0062_0000 + 32'h1000 * j,
+                           32'h0100_0000, 0, degrees, 512));
+        set_bases(32'h0060_0000 + 32'h1000 * j, 32'h0061_0000 + 32'h1000 * j, 32'h0062_0000 + 32'h1000 * j,
+                  32'h0100_0000, 32'h0310_0000 + 32'h1_0000 * j);
+        queued.push_back(send_job(0, degrees.size()));
+      end
+      foreach (queued[k])
+        await_job(queued[k], 60_000.0);
+      check_idle_registers();
+    endtask
+
+    // Send register packets while responses back up, then check each arrives once and in order
+    task automatic response_burst(input int count);
+      logic [7:0] tags [$];
+      logic [63:0] data;
+      realtime arrival, previous;
+      bit found;
+      expect_t expected;
+      for (int k = 0; k < count; k++)
+        case (k % 3)
+          0: tags.push_back(send_read(REG_ID));
+          1: tags.push_back(send_write(REG_OUTPUT_BASE, 32'h0400_0000 + 32'h80 * k));
+          default: tags.push_back(send_read(REG_OUTPUT_BASE));
+        endcase
+      wait_clk(400);
+      if (u_command.hold_ready_low)
+        note($sformatf("jobs: %0d of %0d packets taken before rsp_ready rose", count - u_command.words.size(), count));
+      u_command.hold_ready_low = 0;
+      previous = 0;
+      foreach (tags[k]) begin
+        expected = expects[tags[k]];
+        wait_response(tags[k], 4000.0, data, arrival, found);
+        if (!found) begin
+          fail($sformatf("jobs: no response for tag %0d, packet %0d of %0d", tags[k], k, count));
+          continue;
+        end
+        expects.delete(tags[k]);
+        if (arrival <= previous)
+          fail($sformatf("jobs: response for tag %0d arrived before the response of the packet ahead of it",
+                         tags[k]));
+        previous = arrival;
+        if (data[63:60] != expected.opcode || data[59:56] != expected.status
+            || (expected.check_value && data[31:0] != expected.value))
+          fail($sformatf("jobs: response %h for tag %0d, expected opcode %0d status %0d value %h", data, tags[k],
+                         expected.opcode, expected.status, expected.value));
+      end
     endtask
 
     // Assert a reset at a chosen point while a job runs
@@ -1175,6 +1406,40 @@ module giau_gre_tb;
       tag = send_job(0, degrees.size());
       await_job(tag, 60_000.0);
       check_idle_registers();
+
+      // rst_n alone while responses wait behind rsp_ready low, at eight phases against fab_clk
+      for (int phase = 0; phase < 8; phase++)
+        reset_with_responses_waiting(phase);
+      read_register(REG_ID, value);
+      check_idle_registers();
+    endtask
+
+    // Responses not yet taken are discarded, and each packet is answered once at most
+    task automatic reset_with_responses_waiting(input int phase);
+      logic [7:0] tags [$];
+      logic [63:0] data;
+      logic [31:0] value;
+      realtime arrival;
+      note($sformatf("reset_clk: rst_n with responses waiting, %0.2f ns after a fab_clk edge", 0.2 * phase));
+      u_command.hold_ready_low = 1;
+      for (int k = 0; k < 8; k++)
+        tags.push_back(send_read(REG_ID));
+      wait_clk(200);
+      @(posedge fab_clk);
+      #(0.2 * phase);
+      pulse_reset(1, 0, reset_ns);
+      u_command.hold_ready_low = 0;
+      wait_clk(150);
+      foreach (tags[k]) begin
+        expects.delete(tags[k]);
+        if (u_command.take(tags[k], data, arrival) && (data[63:60] != OP_READ || data[31:0] != ID_VALUE))
+          fail($sformatf("reset_clk: response %h for tag %0d after the reset", data, tags[k]));
+        if (u_command.take(tags[k], data, arrival))
+          fail($sformatf("reset_clk: second response for tag %0d", tags[k]));
+      end
+      read_register(REG_ID, value);
+      if (u_command.responses.size() != 0)
+        fail($sformatf("reset_clk: %0d responses not asked for after the reset", u_command.responses.size()));
     endtask
 
     // Latency from a job's last B to its response, measured undisturbed

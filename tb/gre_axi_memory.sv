@@ -54,7 +54,7 @@ module gre_axi_memory
   // Settings, changed by the tests between phases
   int latency_min = 80;
   int latency_max = 160;
-  int interleave = 0;          // 0 whole bursts, 1 random beat order, 2 round robin batches
+  int interleave = 0;          // 0 whole bursts, 1 random beat order, 2 round robin batches, 3 scripted batches
   int interleave_width = 4;
   int batch_wait = 400;
   bit shared_bus = 0;
@@ -68,6 +68,9 @@ module gre_axi_memory
   bit read_error [int unsigned];
   bit write_error [int unsigned];
   int partner [int unsigned];  // feature row address to its pair number, for batches of two rows
+  int script [$];              // batch member for each R cycle of a scripted batch, -1 for a cycle without a beat
+  int script_width = 3;
+  logic [31:0] script_low = 0; // bursts below this address leave whole, ahead of any batch
 
   // Traffic state
   burst_t reads [$];
@@ -77,6 +80,9 @@ module gre_axi_memory
   bit [255:0] write_beats [$];
   write_response_t responses [$];
   int current = -1;
+  longint unsigned script_batch [$];
+  int script_step = 0;
+  int unsigned scripted_batches = 0;
   longint unsigned offered = 0;
   longint unsigned order_count = 0;
   bit last_grant_write = 0;
@@ -104,6 +110,45 @@ module gre_axi_memory
       1: begin
         chosen = ready[$urandom_range(((ready.size() < interleave_width) ? ready.size() : interleave_width) - 1, 0)];
         return chosen;
+      end
+      3: begin
+
+        // Serve bursts outside the script whole, oldest first
+        for (int k = 0; k < ready.size(); k++)
+          if (reads[ready[k]].address < script_low)
+            return ready[k];
+
+        // Start a batch once enough scripted bursts are due, in issue order
+        if (script_batch.size() == 0) begin
+          for (int k = 0; k < reads.size() && script_batch.size() < script_width; k++)
+            if (reads[k].due <= cycle)
+              script_batch.push_back(reads[k].order);
+          if (script_batch.size() < script_width && cycle < reads[ready[0]].due + batch_wait) begin
+            script_batch.delete();
+            return -1;
+          end
+          script_step = 0;
+          scripted_batches++;
+        end
+
+        // Follow the script, then finish the batch in order
+        while (script_step < script.size()) begin
+          script_step++;
+          if (script[script_step - 1] < 0)
+            return -1;
+          if (script[script_step - 1] < script_batch.size()) begin
+            chosen = find_burst(script_batch[script[script_step - 1]]);
+            if (chosen >= 0)
+              return chosen;
+          end
+        end
+        foreach (script_batch[k]) begin
+          chosen = find_burst(script_batch[k]);
+          if (chosen >= 0)
+            return chosen;
+        end
+        script_batch.delete();
+        return pick_burst();
       end
       2: begin
         if (batch.size() == 0) begin
@@ -193,6 +238,7 @@ module gre_axi_memory
     if (!rst_n) begin
       reads.delete();
       batch.delete();
+      script_batch.delete();
       write_address.delete();
       write_id.delete();
       write_beats.delete();

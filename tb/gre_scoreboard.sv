@@ -82,6 +82,9 @@ module gre_scoreboard
   int unsigned same_slot_switches = 0;
   int previous_dest = -1;
   int previous_entry = -1;
+  longint unsigned other_beat_cycle = 0;
+  int unsigned structure_runs = 0;
+  int unsigned structure_run = 0;
 
   function automatic void add_job(job_t descriptor);
     jobs.push_back(descriptor);
@@ -306,6 +309,7 @@ module gre_scoreboard
     logic [31:0] product;
 
     if (!rst_n) begin
+      other_beat_cycle = cycle;
       jobs.delete();
       active = 0;
       write_dest.delete();
@@ -346,6 +350,21 @@ module gre_scoreboard
           end
         end
       end
+
+      // Check that rready stays high once only structure beats have arrived for 16 cycles. Structure beats are
+      // never held and an eviction read may always go beside one, so neither the skid buffer nor a starving
+      // eviction can lower it.
+      if (rvalid && rready && id_edge[rid] != -1) begin
+        other_beat_cycle = cycle;
+        structure_run = 0;
+      end else if (rvalid && rready) begin
+        structure_run++;
+        if (structure_run == 32)
+          structure_runs++;
+      end
+      if (active && rvalid && !rready && cycle > other_beat_cycle + 16)
+        fail($sformatf("rready low %0d cycles after the last feature beat, with only structure beats since",
+                       cycle - other_beat_cycle));
 
       // Accumulate feature beats in the order they are taken
       if (rvalid && rready && active) begin

@@ -37,6 +37,9 @@ package gre_tb_pkg;
   localparam int ADD_BF16_COUNT = 1024;
   localparam int MAC_COUNT = 2048;
   localparam int ROUND_COUNT = 2048;
+  localparam int CHAIN_GROUPS = 32;
+  localparam int CHAIN_EDGES = 6;
+  localparam int CHAIN_WORDS = CHAIN_GROUPS * 65;
 
   // Job descriptor, as copied when its packet is sent
   typedef struct {
@@ -266,15 +269,30 @@ package gre_tb_pkg;
   bit [95:0] add_vectors [0:ADD_COUNT];
   bit [95:0] mac_vectors [0:MAC_COUNT];
   bit [47:0] round_vectors [0:ROUND_COUNT];
+  bit [111:0] chain_vectors [0:CHAIN_WORDS];
 
   function automatic void load_vectors();
     $readmemh("tests/cases/arith_mul.hex", mul_vectors);
     $readmemh("tests/cases/arith_add.hex", add_vectors);
     $readmemh("tests/cases/arith_mac.hex", mac_vectors);
     $readmemh("tests/cases/arith_round.hex", round_vectors);
+    $readmemh("tests/cases/arith_chain.hex", chain_vectors);
     if (mul_vectors[0] != MUL_COUNT || add_vectors[0] != ADD_COUNT
-        || mac_vectors[0] != MAC_COUNT || round_vectors[0] != ROUND_COUNT)
+        || mac_vectors[0] != MAC_COUNT || round_vectors[0] != ROUND_COUNT || chain_vectors[0] != CHAIN_WORDS)
       fail("vector files missing or of the wrong length (tests/cases/arith_*.hex)");
+  endfunction
+
+  // Chain weight k of group g, and element k and result of one column
+  function automatic logic [15:0] chain_weight(int group, int k);
+    return chain_vectors[1 + 65 * group][16 * (6 - k) +: 16];
+  endfunction
+
+  function automatic logic [15:0] chain_element(int group, int column, int k);
+    return chain_vectors[2 + 65 * group + column][16 * (6 - k) +: 16];
+  endfunction
+
+  function automatic logic [15:0] chain_result(int group, int column);
+    return chain_vectors[2 + 65 * group + column][15:0];
   endfunction
 
   function automatic void check_arithmetic();
@@ -329,8 +347,22 @@ package gre_tb_pkg;
                          rounded, round_vectors[k][15:0]));
       end
     end
+
+    // Check accumulation chains, in edge order
+    for (int g = 0; g < CHAIN_GROUPS; g++)
+      for (int c = 0; c < 64; c++) begin
+        sum = bf16_mul(chain_weight(g, 0), chain_element(g, c, 0));
+        for (int k = 1; k < CHAIN_EDGES; k++)
+          sum = fp32_add(sum, bf16_mul(chain_weight(g, k), chain_element(g, c, k)));
+        rounded = fp32_to_bf16(sum);
+        if (rounded != chain_result(g, c)) begin
+          mismatches++;
+          if (mismatches < 8)
+            fail($sformatf("chain group %0d column %0d gives %h, model %h", g, c, rounded, chain_result(g, c)));
+        end
+      end
     note($sformatf("arithmetic self-check: %0d vectors, %0d mismatches",
-                   MUL_COUNT + ADD_COUNT + MAC_COUNT + ROUND_COUNT, mismatches));
+                   MUL_COUNT + ADD_COUNT + MAC_COUNT + ROUND_COUNT + 64 * CHAIN_GROUPS, mismatches));
   endfunction
 
   // Random BF16 values of moderate size
