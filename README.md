@@ -24,7 +24,7 @@ the commit named in each row.
 | Shared-bus throughput (no target) | ceiling 91.8% | 88.57% | same |
 | Bench runs on RTL | all pass | 11 of 11 | same |
 | Coverage, lines and branches | 90% | passed (3 of 3 items) | `signoff --only coverage`, c3c783f |
-| Mutants, all and control draws | 26 of 30, 14 of 20 | 23 of 30 (open), control passed | `signoff --only mutants`, c4077c7 |
+| Mutants, all and control draws | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 | `signoff --only mutants`, see runs/mutants.rst |
 | Cells at first synthesis | about 126,000 (tile 24,000, gather 19,000, top 11,000) | 94,303 (tile 13,368, gather 27,212, top 13,619) | `make synth-*` in a clean clone, 6e039f1 |
 | SLVT share | at most 32% | tile 19.3%, gather 3.8%, top 5.5% | same |
 | Utilization | tile 52%, gather 54% | 52.04%, 54.22% | trial placement, ef313f7 |
@@ -43,9 +43,8 @@ Closed: specification, interface, design review table, protocol models
 testbench, constraints by mode, synthesis, floorplan, power grid, scan swap
 and stitching, and placement at every level.
 
-Open (also listed in `signoff/pending`):
+Open:
 
-- The mutant score of the all draw is 23 of 30 against 26.
 - Clock trees, routing, GDS and a full `signoff run` at every level.
 - The second stepping (ECO) and its sign-off.
 - RTL freeze is not declared.
