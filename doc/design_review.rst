@@ -105,9 +105,10 @@ Testbench runs are named by their ``+test`` value.
      - Sign-off shift mode holds scan_en at 1, so flops behind clock gates
        get no setup or hold check on their scan inputs
      - serious
-     - A flat timing script of the project times shift with scan_en free at
+     - The project's flat timing script times shift with scan_en free at
        both corners and fails on a scan flop with no clock
-     - flat shift timing script (not built yet, listed open)
+     - ``checks/flat_timing`` (run so far only as a placement estimate, so
+       the routed result is open)
    * - R2
      - After rst_n alone, the rest of a command packet cut by the reset is
        parsed as a new header
@@ -125,7 +126,8 @@ Testbench runs are named by their ``+test`` value.
      - serious
      - Each reset first blocks transfers and holds both pointers, and clears
        them only after the other half is disabled
-     - ``reset_both``, ``reset_fab``
+     - ``reset_both``, ``reset_fab``, ``reset_clk`` (reset phases swept
+       against ``fab_clk``; the synchronizer delay itself is not randomized)
    * - R5
      - Eight first beats for bank 0 in eight cycles are read up to six
        cycles late, past the 16-cycle limit
