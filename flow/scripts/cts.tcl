@@ -62,13 +62,9 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_latency "tree"
 
-# Hang each SRAM on the register tree that it came from, ahead of the registers
-# An SRAM input needs 50 ps of hold, so clocking it a little before the registers that feed it
-# saves about four hold buffers an input. Its read path, the longest through the macro, gains the
-# same. The SRAM is driven by a buffer of its own from the tree net whose arrival, plus that
-# buffer, comes nearest the registers' mean latency less the lead.
-set ram_lead [expr {[info exists ::env(RAM_CLOCK_LEAD)] ? $::env(RAM_CLOCK_LEAD) : 60}]
-set ram_buffer_delay 25
+# Find the tree nets that a clock pin can be moved to
+# A tap is a net driven by a clock buffer and reached from the clock port through buffers only,
+# so moving a pin between taps never changes which clock or gate drives it.
 proc reaches {net root} {
   while {$net ne $root} {
     set driver [driver_of $net]
@@ -88,22 +84,6 @@ proc net_latency {net} {
   set driver [driver_of $net]
   return [pin_latency [[$driver getInst] getName]/[[$driver getMTerm] getName]]
 }
-proc nearest_tap {wanted root} {
-  global tree_nets
-  set best ""
-  foreach candidate $tree_nets {
-    if {![reaches $candidate $root]} {
-      continue
-    }
-    set error [expr {abs([net_latency $candidate] - $wanted)}]
-    if {$best eq "" || $error < $best_error} {
-      set best $candidate
-      set best_error $error
-    }
-  }
-  return $best
-}
-set register_latency [report_latency "registers before the SRAMs"]
 set tree_nets {}
 foreach net [$block getNets] {
   set driver [driver_of $net]
@@ -112,11 +92,152 @@ foreach net [$block getNets] {
     lappend tree_nets $net
   }
 }
+
+# Pick the tap whose latency comes nearest the wanted one, counting 0.2 ps for each um of wire
+# Latencies are kept until the next estimate, since reading them is the slow part.
+set tap_cache {}
+proc nearest_tap {wanted root x y} {
+  global tree_nets tap_cache
+  if {![dict exists $tap_cache $root]} {
+    set taps {}
+    foreach candidate $tree_nets {
+      if {[reaches $candidate $root]} {
+        lassign [[[driver_of $candidate] getInst] getLocation] tap_x tap_y
+        lappend taps [list $candidate [net_latency $candidate] $tap_x $tap_y]
+      }
+    }
+    dict set tap_cache $root $taps
+  }
+  set best ""
+  foreach tap [dict get $tap_cache $root] {
+    lassign $tap candidate latency tap_x tap_y
+    set distance [ord::dbu_to_microns [expr {abs($tap_x - $x) + abs($tap_y - $y)}]]
+    set error [expr {abs($latency - $wanted) + 0.2 * $distance}]
+    if {$best eq "" || $error < $best_error} {
+      set best $candidate
+      set best_error $error
+    }
+  }
+  return $best
+}
+
+# Give each register its clock gate, or none
+proc gate_of {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return $inst
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
+# Balance the clock gates
+# The tree builder balances gated branches against free ones coarsely, and their registers spread
+# by up to 90 ps on a block with a hundred gates. Each gate whose registers' mean latency is more
+# than 15 ps off that of the ungated registers of its clock moves to a tap earlier or later by
+# most of the difference. Moves load the taps and shift other branches, so several passes run
+# and the one with the narrowest spread of register latencies is kept.
+proc register_spread {} {
+  set spread 0
+  dict for {clock corners} [report_latency "gates balanced"] {
+    lassign [dict get $corners SS] low mean high
+    set spread [expr {max($spread, $high - $low)}]
+  }
+  return $spread
+}
+set best_spread [register_spread]
+set best_pass -1
+set history {}
+for {set pass 0} {$pass < 6} {incr pass} {
+  set free {}
+  set gated {}
+  dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+    dict for {pin corners} $pins {
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      set gate [gate_of [$inst findITerm CLK]]
+      set latency [expr {[dict get $corners SS] * 1e12}]
+      if {$gate eq ""} {
+        dict lappend free $clock $latency
+      } else {
+        dict lappend gated $gate $latency
+      }
+    }
+  }
+  set moves {}
+  dict for {gate latencies} $gated {
+    set clock [clock_port [$gate findITerm CLK]]
+    if {![dict exists $free $clock]} {
+      continue
+    }
+    set values [dict get $free $clock]
+    set target [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    set error [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies] - $target}]
+    if {abs($error) <= 15} {
+      continue
+    }
+    set input [$gate findITerm CLK]
+    set net [$input getNet]
+    lassign [$gate getLocation] x y
+    set wanted [expr {[pin_latency [$gate getName]/CLK] - 0.7 * $error}]
+    set best [nearest_tap $wanted [[$block findBTerm $clock] getNet] $x $y]
+    if {$best ne "" && $best ne $net} {
+      lappend moves $input $net $best
+    }
+  }
+  if {[llength $moves] == 0} {
+    break
+  }
+  foreach {input old new} $moves {
+    $input disconnect
+    $input connect $new
+  }
+  lappend history $moves
+  estimate_parasitics -placement
+  set tap_cache {}
+  set spread [register_spread]
+  utl::info FLW 66 "Gate balancing pass $pass: moved [expr {[llength $moves] / 3}] clock gates,\
+    register spread [format %.0f $spread] ps at SS."
+  if {$spread < $best_spread} {
+    set best_spread $spread
+    set best_pass $pass
+  }
+}
+
+# Take back the passes after the best one
+for {set pass [expr {[llength $history] - 1}]} {$pass > $best_pass} {incr pass -1} {
+  foreach {input old new} [lindex $history $pass] {
+    $input disconnect
+    $input connect $old
+  }
+}
+if {[llength $history] - 1 > $best_pass} {
+  estimate_parasitics -placement
+  set tap_cache {}
+}
+utl::info FLW 67 "Kept gate balancing pass $best_pass, register spread [format %.0f [register_spread]] ps at SS."
+
+# Hang each SRAM on the register tree that it came from, ahead of the registers
+# An SRAM input needs 50 ps of hold, so clocking it a little before the registers that feed it
+# saves about four hold buffers an input. Its read path, the longest through the macro, gains the
+# same. Each SRAM is driven by a buffer of its own from the tap whose arrival, plus that buffer,
+# comes nearest the registers' mean latency less the lead.
+set ram_lead [expr {[info exists ::env(RAM_CLOCK_LEAD)] ? $::env(RAM_CLOCK_LEAD) : 60}]
+set ram_buffer_delay 25
+set tap_cache {}
+set register_latency [report_latency "registers before the SRAMs"]
 dict for {inst net} $ram_clocks {
   set clock [dict get $ram_ports $inst]
   dict set ram_targets $inst [expr {[lindex [dict get $register_latency $clock SS] 1] - $ram_lead}]
-  dict set ram_roots $inst $net
-  set best [nearest_tap [expr {[dict get $ram_targets $inst] - $ram_buffer_delay}] $net]
+  dict set ram_roots $inst [[$block findBTerm $clock] getNet]
+  lassign [[$inst findITerm clk] getAvgXY] found x y
+  set best [nearest_tap [expr {[dict get $ram_targets $inst] - $ram_buffer_delay}] [dict get $ram_roots $inst] $x $y]
   dict set ram_clocks $inst [expr {$best eq "" ? $net : $best}]
 }
 dict for {inst net} $ram_clocks {
@@ -134,15 +255,18 @@ estimate_parasitics -placement
 # The wire to the SRAM and the load that it adds to the tap come on top of the first estimate.
 for {set pass 0} {$pass < 4} {incr pass} {
   sta::worst_slack_cmd max
+  set tap_cache {}
   set moved 0
   dict for {inst net} $ram_clocks {
     set error [expr {[pin_latency [$inst getName]/clk] - [dict get $ram_targets $inst]}]
     if {abs($error) <= 15} {
       continue
     }
-    set best [nearest_tap [expr {[net_latency $net] - $error}] [dict get $ram_roots $inst]]
+    set buffer [[driver_of [[$inst findITerm clk] getNet]] getInst]
+    lassign [$buffer getLocation] x y
+    set best [nearest_tap [expr {[net_latency $net] - $error}] [dict get $ram_roots $inst] $x $y]
     if {$best ne "" && $best ne $net} {
-      set input [[$block findInst [$inst getName]_clk_buffer] findITerm A]
+      set input [$buffer findITerm A]
       $input disconnect
       $input connect $best
       dict set ram_clocks $inst $best
@@ -156,9 +280,9 @@ for {set pass 0} {$pass < 4} {incr pass} {
 }
 sta::worst_slack_cmd max
 dict for {inst net} $ram_clocks {
-  set pin [get_pins [$inst getName]/clk]
-  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-  utl::info FLW 63 "[$inst getName] clocked from [$net getName], latency [dict map {corner time} [lindex [dict values $times] 0] {format %.0f [expr {$time * 1e12}]}] ps."
+  set times [::clock_arrival::at_vertex [lindex [[get_pins [$inst getName]/clk] vertices] 0] rise]
+  utl::info FLW 63 "[$inst getName] clocked from [$net getName], latency\
+    [dict map {corner time} [lindex [dict values $times] 0] {format %.0f [expr {$time * 1e12}]}] ps."
 }
 
 # Delay a partition's tree to its planned latency
@@ -184,18 +308,35 @@ if {$level in $partitions} {
 # The port budgets count from the registers' mean arrival, so the constraints are read again now.
 set ::clock_tree_built 1
 read_sdc $sdc_file
+
+# Keep scan_en and test_mode out of setup repair
+# At the top they are timed as crossings into both clocks through their whole fan-out, which no
+# buffering meets, and both are held by case analysis in every sign-off mode. Their hold paths
+# stay in, so that shift hold is repaired.
+set_false_path -setup -from [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
 set latency [report_latency "after the tree"]
+
+# Report where the tree reaches each partition's clock pin
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $partitions} {
+    utl::info FLW 68 "[$inst getName]/clk reached at [format %.0f [pin_latency [$inst getName]/clk]] ps at SS."
+  }
+}
 report_clock_skew -setup
 report_clock_skew -hold
 
 # Repair setup and hold at both corners
 # The hold margin covers the step from estimated to extracted parasitics and the few picoseconds
-# by which a partition's hold reads worse in flat timing.
-set hold_margin [expr {[info exists ::env(HOLD_MARGIN)] ? $::env(HOLD_MARGIN) : 15}]
+# by which a partition's hold reads worse in flat timing. Hold repair may use the HB delay cells,
+# which the general list keeps out for their weak drive. Nearly every scan hop (QN straight to SI)
+# misses hold at the fast corner, and one delay cell mends it where two buffers did.
+set hold_margin [expr {[info exists ::env(HOLD_MARGIN)] ? $::env(HOLD_MARGIN) : 10}]
 repair_design
 repair_timing -setup -skip_vt_swap -skip_crit_vt_swap -repair_tns 100
+unset_dont_use [get_lib_cells HB*_ASAP7_75t_R]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
+set_dont_use [get_lib_cells HB*_ASAP7_75t_R]
 
 # Legalize
 detailed_placement

@@ -22,6 +22,9 @@ set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 file mkdir $results/reports
 
+# Leave scan_en and test_mode out of the setup figures, as in the repairs
+set_false_path -setup -from [get_ports {scan_en test_mode}]
+
 # Draw the routed cells
 # The picture is drawn before fill, so that it shows the design's own cells.
 write_def $results/6_route.def
@@ -38,8 +41,12 @@ exec klayout -zz -rd def_file=$results/6_route.def -rd lefs=[join $lefs :] -rd p
   -r flow/scripts/picture.py >@ stdout
 
 # Fill every row
-# Plain fillers only: decap cells placed after routing can break spacing to the wires.
-set fillers {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# Plain fillers only, since decap cells placed after routing can break spacing to the wires. The
+# placer fills next to each cell with its own threshold flavor, so every flavor is offered.
+set fillers {}
+foreach vt {R L SL} {
+  lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
 filler_placement $fillers
 global_connect
 check_placement -verbose

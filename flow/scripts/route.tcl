@@ -11,6 +11,9 @@ set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
 set_wire_rc -clock -layer M5
 file mkdir $results/reports
 
+# Keep scan_en and test_mode out of setup repair, as after the tree
+set_false_path -setup -from [get_ports {scan_en test_mode}]
+
 # Write the figures of one stage
 proc write_route_report {stage figures} {
   global level results
@@ -63,21 +66,33 @@ if {!$restart} {
   utl::info FLW 71 "6_1_grt before repair: $before"
 
   # Repair what the routes show, then route the moved nets again
-  # Setup is repaired first, then hold at both corners with the same margin as after the tree.
-  set hold_margin [expr {[info exists ::env(HOLD_MARGIN)] ? $::env(HOLD_MARGIN) : 20}]
+  # Setup is repaired first, then hold at both corners with the same margin and delay cells as
+  # after the tree. Setup gets a margin too, because the extracted slack of the routed tile came
+  # out up to 13 ps below the global-route estimate. Legalizing the new cells and rerouting the
+  # moved nets can cost a few picoseconds, so a round repeats while either slack is negative.
+  set hold_margin [expr {[info exists ::env(HOLD_MARGIN)] ? $::env(HOLD_MARGIN) : 10}]
+  set setup_margin [expr {[info exists ::env(SETUP_MARGIN)] ? $::env(SETUP_MARGIN) : 20}]
   repair_design
-  repair_timing -setup -skip_vt_swap -skip_crit_vt_swap -repair_tns 100
-  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
-  global_route -start_incremental
-  detailed_placement
-  check_placement -verbose
-  if {[catch {global_route -end_incremental -congestion_report_file $congestion_report} message]} {
-    write_db $results/6_1_grt-failed.odb
-    utl::error FLW 72 "Global routing overflows after repair ($message). See $congestion_report."
+  for {set round 0} {$round < 3} {incr round} {
+    repair_timing -setup -setup_margin $setup_margin -skip_vt_swap -skip_crit_vt_swap -repair_tns 100
+    unset_dont_use [get_lib_cells HB*_ASAP7_75t_R]
+    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
+    set_dont_use [get_lib_cells HB*_ASAP7_75t_R]
+    global_route -start_incremental
+    detailed_placement
+    check_placement -verbose
+    if {[catch {global_route -end_incremental -congestion_report_file $congestion_report} message]} {
+      write_db $results/6_1_grt-failed.odb
+      utl::error FLW 72 "Global routing overflows after repair ($message). See $congestion_report."
+    }
+    estimate_parasitics -global_routing
+    utl::info FLW 77 "6_1_grt repair round $round: [corner_slacks]"
+    if {[sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= 0} {
+      break
+    }
   }
 
   # Report and write the global route
-  estimate_parasitics -global_routing
   report_checks -path_delay max -group_path_count 3 -format end
   report_checks -path_delay min -group_path_count 3 -format end
   report_checks -path_delay max -fields {slew capacitance fanout}
