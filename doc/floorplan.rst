@@ -48,11 +48,11 @@ stay on the top's tracks.
      - 9.936 wide
      -
    * - ``u_tile0``, ``u_tile1``
-     - 9.936, 12 and 9.936, 115.26
+     - 9.936, 12 and 9.936, 115.248
      - 98.064 x 91.26
      - R0, pins on the east edge
    * - ``u_tile2``, ``u_tile3``
-     - 226.368, 12 and 226.368, 115.26
+     - 226.368, 12 and 226.368, 115.248
      - 98.064 x 91.26
      - MY, pins facing west
    * - Top region
@@ -66,7 +66,9 @@ stay on the top's tracks.
 
 Channels between neighbours are 12 um wide, or a little less where
 alignment rounds a partition's place down (11.664 um west and 11.88 um east
-of the centre column), because no top channel may be wider than 12 um. The
+of the centre column, and 11.988 um between the tile rows, which keeps the
+north row on the M4 track pitch), because no top channel may be wider than
+12 um. The
 die is 1.57 times as wide as it is tall. The channel
 and band widths are set at the top of the top level's floorplan script, which
 derives the die and every partition position from the partitions' abstracts,

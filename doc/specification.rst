@@ -743,11 +743,11 @@ placed netlists, where a tile's cell area came out at 1,665 um2 (against
      - 9.936 wide
      - command interface, clock and test entry
    * - ``u_tile0``, ``u_tile1``
-     - 9.936, 12 and 9.936, 115.26
+     - 9.936, 12 and 9.936, 115.248
      - 98.064 x 91.26
      - R0, pins on the east edge
    * - ``u_tile2``, ``u_tile3``
-     - 226.368, 12 and 226.368, 115.26
+     - 226.368, 12 and 226.368, 115.248
      - 98.064 x 91.26
      - MY, pins facing west
    * - top region

@@ -22,7 +22,8 @@ set gather_x [snap [expr {$west_x + $tile_width + $channel}]]
 set east_x [snap [expr {$gather_x + $gather_width + $channel}]]
 set width [expr {$east_x + $tile_width}]
 set height [expr {$band + 2 * $tile_height + $channel}]
-set north_y [expr {$band + $tile_height + $channel}]
+# Keep the north row on the M4 track pitch, or the tiles' M4 clock pins get no access point.
+set north_y [expr {floor(($band + $tile_height + $channel) / 0.048 + 1e-6) * 0.048}]
 set gather_y [expr {floor(($height - $gather_height) / 0.048) * 0.048}]
 utl::info FLW 50 "Die [format %.3f $width] x [format %.3f $height] um, top region [format %.3f $gather_width]\
   x [format %.3f [expr {$gather_y - $channel - $band}]] um."
