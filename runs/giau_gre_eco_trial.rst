@@ -87,8 +87,11 @@ tile's pin nets also run. The east line carries 46%.
 Not checked
 -----------
 
-The trial stops at global routing of the placed design, before the clock
-tree. It does not detail-route the band, and it does not time the moved
+The trial ran on the top as it was placed before its channels were rounded
+down and its netlist was synthesized again. The die is now 324.432 um wide
+(boundaries at x = 108.144 um and x = 216.288 um), and the trial has not
+been repeated on it. The trial stops at global routing of the placed
+design, before the clock tree. It does not detail-route the band, and it does not time the moved
 wires against the second revision's tighter budgets (W 625 ps, R and B
 650 ps). The ECO script itself, which works on the routed base database,
 is still to be written.

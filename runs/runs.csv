@@ -16,3 +16,7 @@ gre_tile,tile-2,5_cts,43.9,0,-6.9,,,,1875a7d
 gre_tile,tile-2,6_1_grt,5.7,0,10.2,0,,,1875a7d
 gre_tile,tile-2,6_route,,,,0,0,1778,1875a7d
 gre_tile,tile-2,6_final,-7.7,-7.7,5.7,0,0,1778,1875a7d
+gre_gather,gather-5,5_cts,25.3,0,8.0,,,4839,1875a7d
+gre_gather,gather-5,6_1_grt,17.9,0,7.6,0,,4851,1875a7d
+giau_gre,top-1,5_cts,21.6,0,-4.8,,,3526,1875a7d
+giau_gre,top-1,6_1_grt,-26.6,-50.0,10.0,0,,3717,1875a7d

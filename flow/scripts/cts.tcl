@@ -326,13 +326,18 @@ foreach inst [$block getInsts] {
 report_clock_skew -setup
 report_clock_skew -hold
 
+# Repair slew, capacitance and long wires
+# At the top, scan and reset nets cross the die from the west edge to the east tiles, and one
+# large buffer left 300 ps of wire delay and a 0.9 ns slew at the partition pin, so wires longer
+# than 120 um are split.
+repair_design -max_wire_length 120
+
 # Repair setup and hold at both corners
 # The hold margin covers the step from estimated to extracted parasitics and the few picoseconds
 # by which a partition's hold reads worse in flat timing. Hold repair may use the HB delay cells,
 # which the general list keeps out for their weak drive. Nearly every scan hop (QN straight to SI)
 # misses hold at the fast corner, and one delay cell mends it where two buffers did.
 set hold_margin [expr {[info exists ::env(HOLD_MARGIN)] ? $::env(HOLD_MARGIN) : 10}]
-repair_design
 repair_timing -setup -skip_vt_swap -skip_crit_vt_swap -repair_tns 100
 unset_dont_use [get_lib_cells HB*_ASAP7_75t_R]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30

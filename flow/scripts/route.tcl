@@ -72,7 +72,7 @@ if {!$restart} {
   # moved nets can cost a few picoseconds, so a round repeats while either slack is negative.
   set hold_margin [expr {[info exists ::env(HOLD_MARGIN)] ? $::env(HOLD_MARGIN) : 10}]
   set setup_margin [expr {[info exists ::env(SETUP_MARGIN)] ? $::env(SETUP_MARGIN) : 20}]
-  repair_design
+  repair_design -max_wire_length 120
   for {set round 0} {$round < 3} {incr round} {
     repair_timing -setup -setup_margin $setup_margin -skip_vt_swap -skip_crit_vt_swap -repair_tns 100
     unset_dont_use [get_lib_cells HB*_ASAP7_75t_R]
