@@ -101,3 +101,23 @@ Not checked
 
 The spread is the tree builder's estimate at placement. Extracted figures
 come from the routed run and from sign-off.
+
+Routing on the new netlist
+--------------------------
+
+The gather was placed again on its new netlist and run through the same
+tree (spread 45 ps after gate balancing, 56 ps with the SRAMs, mean 334 ps
+at SS, 3,612 hold buffers). Global routing had no overflow, with M3 at 58%
+and M2 at 45% of the derated capacity, and gave +17.9 ps setup and +7.6 ps
+hold after repair. Detailed routing took 1 h 44 min on four threads and
+stopped with one violation, which it could not clear in its last 30
+iterations:
+
+::
+
+   violation type: Metal Spacing
+           srcs: net:index_data\[0\] inst:u_weight_queue.u_macro
+           bbox = (33.6460, 78.4800) - (33.6820, 78.5280) on Layer M4
+
+It sits on an M4 pin of the mirrored weight queue. Fill, GDS, the routed
+views and sign-off of the gather were not run.

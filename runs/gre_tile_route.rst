@@ -48,16 +48,29 @@ register's (236 against 278 ps), so the estimate's error and the skew add.
    [INFO FLW-0073] 6_1_grt: setup_slack_SS_ps 5.7 hold_slack_SS_ps 26.1 setup_slack_FF_ps 258.5 hold_slack_FF_ps 10.2 tns_ps 0.0 overflow 0
    [INFO FLW-0081] 6_final: setup_slack_SS_ps -7.7 hold_slack_SS_ps 17.4 setup_slack_FF_ps 267.6 hold_slack_FF_ps 5.7 tns_ps -7.7
 
-Global-route repair now works to a 20 ps setup margin (``SETUP_MARGIN``),
-so that the extracted slack keeps a margin over the estimate's error. That
-change has not yet been run on the tile.
+A third run repeated routing and finishing on the second run's clock tree
+with a 20 ps setup margin at global route (``SETUP_MARGIN``). The repair
+could not reach the margin (+5.7 ps again), and the extracted slack came out
+at -18.2 ps. Sign-off agrees:
+
+::
+
+   FAIL  slack        35 of 36 items passed, 59 s
+           fail setup/func/SS: -0.025515 ns (at least 0), gen_lane[0].u_lane.select_bank[0]$_DFFE_PP_/QN to gen_lane[3].u_lane.small_mantissa_q[6]$_DFFE_PP_/D; 2 of 2523 endpoints miss, by 0.03139 ns in all
+
+Every other timing and layout check passed (hold +7.1 ps at FF, clock
+latency 290 ps, skew 47 ps, port skew 27 ps). The early capture clock of the
+lane registers came with the clock-gate rebalancing and the bank taps, so
+the next step is to judge those moves on global-route parasitics, or to
+leave the tile's gates as the tree builder placed them, as in the first
+run.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - First run
-     - Second run
+     - Third run
    * - Register latency at SS (estimate)
      - 262 to 294 ps
      - 270 to 302 ps
@@ -69,10 +82,10 @@ change has not yet been run on the tile.
      - 392 and 90
    * - Worst setup at SS, extracted
      - +16.7 ps
-     - -7.7 ps
+     - -18.2 ps (sign-off -25.5 ps)
    * - Worst hold at FF, extracted
      - +7.4 ps
-     - +5.7 ps
+     - +5.9 ps (sign-off +7.1 ps)
    * - Routing violations
      - 0
      - 0
@@ -81,7 +94,7 @@ change has not yet been run on the tile.
      - 1,778 um2
    * - Sign-off clock latency and skew
      - 285 ps and 50 ps
-     - not run
+     - 290 ps and 47 ps
 
 .. image:: gre_tile_route.png
    :width: 50%
@@ -89,5 +102,6 @@ change has not yet been run on the tile.
 Not checked
 -----------
 
-DRC and LVS were not run. The second run's database is the one in
-``build/gre_tile``, and its views feed the top.
+DRC and LVS were not run. The third run's database is the one in
+``build/gre_tile``. The top was placed with the second run's views, whose
+pins and outline are the same.

@@ -2,21 +2,25 @@ level,run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
 gre_tile,trial_place,4_place,98.4,0,,,,1665.2,ef313f7
 gre_gather,trial_place,4_place,215.8,0,,,,4253.2,ef313f7
 giau_gre,trial_place,4_place,-1302.1,-1081945,,,,2837.4,ef313f7
-giau_gre,eco-trial-base,6_1_grt trial,,,,0,,,1875a7d
-giau_gre,eco-trial-eco,6_1_grt trial,,,,0,,,1875a7d
-gre_tile,tile-1,5_cts,48.0,0,-1.5,,,1816,1875a7d
-gre_tile,tile-1,6_1_grt,7.0,0,11.5,0,,1857,1875a7d
-gre_tile,tile-1,6_route,,,,0,0,1857,1875a7d
-gre_tile,tile-1,6_final,16.7,0,7.4,0,0,1857,1875a7d
-gre_gather,gather-2,5_cts,84.5,0,7.0,,,5086,1875a7d
-gre_gather,gather-3,5_cts,21.5,0,3.6,,,4821,1875a7d
-gre_gather,gather-4,5_cts,67.4,0,3.6,,,4852,1875a7d
-gre_gather,gather-4,6_1_grt,56.4,0,6.0,0,,,1875a7d
-gre_tile,tile-2,5_cts,43.9,0,-6.9,,,,1875a7d
-gre_tile,tile-2,6_1_grt,5.7,0,10.2,0,,,1875a7d
-gre_tile,tile-2,6_route,,,,0,0,1778,1875a7d
-gre_tile,tile-2,6_final,-7.7,-7.7,5.7,0,0,1778,1875a7d
-gre_gather,gather-5,5_cts,25.3,0,8.0,,,4839,1875a7d
-gre_gather,gather-5,6_1_grt,17.9,0,7.6,0,,4851,1875a7d
-giau_gre,top-1,5_cts,21.6,0,-4.8,,,3526,1875a7d
-giau_gre,top-1,6_1_grt,-26.6,-50.0,10.0,0,,3717,1875a7d
+giau_gre,eco-trial-base,6_1_grt trial,,,,0,,,worktree
+giau_gre,eco-trial-eco,6_1_grt trial,,,,0,,,worktree
+gre_tile,tile-1,5_cts,48.0,0,-1.5,,,1816,worktree
+gre_tile,tile-1,6_1_grt,7.0,0,11.5,0,,1857,worktree
+gre_tile,tile-1,6_route,,,,0,0,1857,worktree
+gre_tile,tile-1,6_final,16.7,0,7.4,0,0,1857,worktree
+gre_gather,gather-2,5_cts,84.5,0,7.0,,,5086,worktree
+gre_gather,gather-3,5_cts,21.5,0,3.6,,,4821,worktree
+gre_gather,gather-4,5_cts,67.4,0,3.6,,,4852,worktree
+gre_gather,gather-4,6_1_grt,56.4,0,6.0,0,,,worktree
+gre_tile,tile-2,5_cts,43.9,0,-6.9,,,,worktree
+gre_tile,tile-2,6_1_grt,5.7,0,10.2,0,,,worktree
+gre_tile,tile-2,6_route,,,,0,0,1778,worktree
+gre_tile,tile-2,6_final,-7.7,-7.7,5.7,0,0,1778,worktree
+gre_gather,gather-5,5_cts,25.3,0,8.0,,,4839,worktree
+gre_gather,gather-5,6_1_grt,17.9,0,7.6,0,,4851,worktree
+giau_gre,top-1,5_cts,21.6,0,-4.8,,,3526,worktree
+giau_gre,top-1,6_1_grt,-26.6,-50.0,10.0,0,,3717,worktree
+gre_tile,tile-3,6_1_grt,5.7,0,7.1,0,,,worktree
+gre_tile,tile-3,6_final,-18.2,-18.2,5.9,0,0,1720,worktree
+gre_tile,tile-3,signoff,-25.5,-31.4,7.1,0,0,1720,worktree
+gre_gather,gather-5,6_route,,,,0,1,4851,worktree

@@ -13,8 +13,8 @@ macros.
 ![Top level after placement](runs/giau_gre_place.png)
 
 The design is **not signed off**. Every level is placed; the tile is routed
-to GDS, the gather is in detailed routing and the top has reached global
-routing. The figures below come from the run and commit named in each row
+to GDS, the gather is routed with one violation left and the top has
+reached global routing. The figures below come from the run and commit named in each row
 (runs/ holds the records).
 
 ## Targets and results
@@ -32,8 +32,8 @@ routing. The figures below come from the run and commit named in each row
 | Top channels | at most 12 um | 11.664 and 11.88 um (floorplan script) | top floorplan script, 358768f |
 | Setup slack at placement, clk | within -62 ps | tile +98.4, gather +215.8, top +141.9 | trial placement, ef313f7; top 2c41ab8 (STA on the placed top) |
 | Tile after routing (first run) | slack, clocks, routing checks of sign-off | setup +16.7 ps SS, hold +7.4 ps FF, 0 router violations, IR drop 0.71% (1% share) | runs/gre_tile_route.rst |
-| Tile after routing (second run, fewer hold buffers) | setup and hold not negative | setup -7.7 ps | runs/gre_tile_route.rst |
-| Gather at global route | no overflow | 0 overflow, setup +17.9 ps SS, hold +7.6 ps FF | runs/gre_gather_cts.rst |
+| Tile after routing (third run, fewer hold buffers), sign-off `--only timing,layout` | every check passes | 13 of 14 checks pass; slack fails at -25.5 ps setup (TNS -31.4 ps), hold +7.1 ps | runs/gre_tile_route.rst |
+| Gather at global route and detailed route | no overflow, no router violation | 0 overflow, setup +17.9 ps SS, hold +7.6 ps FF; 1 router violation left (M4 spacing at a weight-queue pin) | runs/gre_gather_cts.rst |
 | Top at global route | no overflow, insertion at most 595 ps, skew at most 100 ps | 0 overflow, setup -26.6 ps, own registers at 567 to 641 ps (skew 74 ps) | runs/giau_gre_route.rst |
 | Second-revision pin band (trial) | routable | 0 overflow, west line at 84% of the band's tracks | runs/giau_gre_eco_trial.rst |
 | Full sign-off, ECO, LVS, flat timing | see the specification | not yet run | |
