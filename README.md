@@ -51,9 +51,20 @@ and stitching, and placement at every level.
 
 Open:
 
-- Clock trees, routing, GDS and a full `signoff run` at every level.
-- The second stepping (ECO) and its sign-off.
-- RTL freeze is not declared.
+- The tile misses sign-off setup by 25.5 ps after its third routed run (the
+  first run passed every timing and layout check it ran, at +16.7 ps, but its
+  database was replaced).
+- The gather has one router violation and no GDS; the top stops at global
+  route with -26.6 ps and its own registers at 567 to 641 ps, above the
+  595 ps insertion limit.
+- No full `signoff run`, DRC, LVS or routed flat timing at any level.
+- The second-revision pin trial ran on the previous die (325.728 um wide) and
+  is not repeated on the current one. The ECO itself is not written.
+- RTL freeze is not declared, and the outline is not frozen.
+- Known weaknesses of the bench: slots above about 84 are never allocated, so
+  their first-touch clear is untested; synchronizer delays are not randomized
+  in the reset tests; the mutant survivors in runs/mutants.rst are argued
+  unobservable by reading, not by proof.
 
 ## Using the repository
 
