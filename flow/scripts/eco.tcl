@@ -1,7 +1,7 @@
 # Repair on the routed database
 #
-# Reads the detailed route, extracts it, and mends setup and hold misses by threshold-flavor swaps,
-# which move no pin. With nothing to mend, the database is written unchanged. Writes 6_eco.odb for the
+# Reads the detailed route, extracts it, and mends setup, hold and slew misses by threshold-flavor
+# swaps, which move no pin. With nothing to mend, the database is written unchanged. Writes 6_eco.odb for the
 # finishing stage, and counts the violations that the router left.
 
 set ::clock_tree_built 1
@@ -111,7 +111,51 @@ proc path_cells {paths} {
   return $cells
 }
 
-set needs_timing [expr {[sta::worst_slack -max] < $setup_margin || [sta::worst_slack -min] < $hold_margin}]
+# Pins whose slew comes within the margin of the limit
+# The limit is the cell libraries' default maximum transition, which sign-off's electrical check
+# applies. The margin covers the step from this stage's extraction to sign-off's, which sets
+# resistances on the cuts: the first routed top read 332 ps at sign-off on a pin near the limit.
+set slew_limit [expr {[info exists ::env(ECO_SLEW_LIMIT)] ? $::env(ECO_SLEW_LIMIT) : 320}]
+set slew_margin [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MARGIN) : 16}]
+proc slew_violators {} {
+  global slew_limit slew_margin
+  set_max_transition [expr {$slew_limit - $slew_margin}] [current_design]
+  with_output_to_variable report {report_check_types -max_slew -violators -digits 2}
+  set pins {}
+  set section 0
+  foreach line [split $report "\n"] {
+    set line [string trim $line]
+    if {$line eq "" || [string match "max slew*" $line] || [string match "Pin *" $line]
+        || [string match -* $line]} {
+      continue
+    }
+    if {![regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-[0-9.]+) \(VIOLATED\)$} $line -> pin limit slew slack]} {
+      utl::error FLW 87 "6_eco: cannot read the slew report line '$line'."
+    }
+    dict set pins $pin $slew
+  }
+  # The design limit goes back to the libraries' own, which leaves every check as it was
+  set_max_transition $slew_limit [current_design]
+  return $pins
+}
+
+# The cell that drives a pin's net
+proc slew_driver {name} {
+  set pin [get_pins $name]
+  if {[get_property $pin direction] ne "output"} {
+    set drivers [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $drivers] != 1} {
+      return ""
+    }
+    set pin $drivers
+  }
+  return [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+}
+
+set slew_pins [slew_violators]
+utl::info FLW 86 "6_eco: [dict size $slew_pins] pins within $slew_margin ps of the $slew_limit ps slew limit."
+set needs_timing [expr {[sta::worst_slack -max] < $setup_margin || [sta::worst_slack -min] < $hold_margin
+  || [dict size $slew_pins] > 0}]
 if {!$needs_timing} {
   utl::info FLW 91 "6_eco: nothing to mend, the routed database is written unchanged."
   set after $before
@@ -192,6 +236,52 @@ if {!$needs_timing} {
     incr swapped $moved
     utl::info FLW 88 "6_eco hold pass $pass: [llength $paths] paths below the margin, $moved cells slower,\
       worst hold [format %.1f [sta::worst_slack -min]] ps."
+    if {$moved == 0} {
+      break
+    }
+  }
+
+  # Repair slew the same way, towards faster flavors
+  # The cell that drives each pin near the limit moves one flavor faster (RVT to LVT, LVT to SLVT),
+  # and the move is taken back if the worst hold slack falls below the hold margin or below what
+  # it was. A hold delay cell qualifies: the one that drove the first routed top's worst slew had
+  # 140 ps of hold slack to spare at the fast corner. A pin that no swap mends stays, and sign-off
+  # reports it.
+  set faster_flavor {R L L SL}
+  for {set pass 0} {$pass < 3 && [dict size $slew_pins] > 0} {incr pass} {
+    set moved 0
+    set drivers {}
+    foreach name [dict keys $slew_pins] {
+      set inst [slew_driver $name]
+      if {$inst ne "" && $inst ni $drivers} {
+        lappend drivers $inst
+      }
+    }
+    foreach inst $drivers {
+      set master [[$inst getMaster] getName]
+      if {![regexp {^(.*)_ASAP7_75t_(R|L)$} $master -> base flavor]} {
+        continue
+      }
+      if {[string match SDF* $base] || [string match ICG* $base] || [string match DFF* $base]} {
+        continue
+      }
+      set faster [[ord::get_db] findMaster ${base}_ASAP7_75t_[dict get $faster_flavor $flavor]]
+      if {$faster eq "NULL"} {
+        continue
+      }
+      set hold_before [sta::worst_slack -min]
+      set old [$inst getMaster]
+      $inst swapMaster $faster
+      if {[sta::worst_slack -min] < min($hold_margin, $hold_before)} {
+        $inst swapMaster $old
+      } else {
+        incr moved
+        utl::info FLW 84 "6_eco slew: [$inst getName] $master to [$faster getName]."
+      }
+    }
+    incr swapped $moved
+    set slew_pins [slew_violators]
+    utl::info FLW 85 "6_eco slew pass $pass: $moved cells faster, [dict size $slew_pins] pins still within the margin."
     if {$moved == 0} {
       break
     }
