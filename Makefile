@@ -236,13 +236,17 @@ ci:
 
 # Full sign-off
 # Rebuilds every level to its routed database and GDS, partitions first, then
-# runs every check at every level and fails if any level fails.
-.PHONY: signoff
-signoff: $(foreach level,$(LEVELS),final-$(level))
+# runs every check at every level and fails if any level fails. Each level's
+# sign-off starts as soon as its GDS is written, so with make -j a partition's
+# sign-off runs while the top is built.
+.PHONY: signoff $(foreach level,$(LEVELS),signoff-$(level))
+$(foreach level,$(LEVELS),$(eval signoff-$(level): final-$(level)))
+$(foreach level,$(LEVELS),signoff-$(level)):
+	$(SIGNOFF) run -j $(THREADS) signoff/$(@:signoff-%=%).toml
+
+signoff:
 	status=0; \
-	for level in $(LEVELS); do \
-	  $(SIGNOFF) run -j $(THREADS) signoff/$$level.toml || status=1; \
-	done; \
+	$(MAKE) --no-print-directory -k $(foreach level,$(LEVELS),signoff-$(level)) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
