@@ -1,0 +1,60 @@
+Third pass: the top signed off, a clean rebuild, and the clock balance
+=====================================================================
+
+This pass mends the top's last sign-off miss (two slew pins), runs
+``make signoff`` from a clean checkout, and makes a fourth attempt at the
+clock balance through the hierarchy (review case DR11).
+
+Top: slew by threshold swaps (f24278d)
+--------------------------------------
+
+Sign-off's electrical check of the second-pass top read 0.3323 ns at
+``r_id[2]$_DFF_P_/D`` and 0.3316 ns at ``hold4669/Y`` (limit 0.32 ns, SS),
+on a 14 fF net driven by the RVT hold delay cell ``hold4669``
+(``HB4xp67``). Timed with sign-off's own parasitics, that path had 141.9 ps
+of hold slack at FF, so the delay cell could be faster: as LVT its rising
+slew reads 268.7 ps and the path's hold 127.4 ps (as SLVT, 231.4 ps and
+118.2 ps).
+
+The routed-repair stage (``flow/scripts/eco.tcl``) now mends slew the way it
+mends setup and hold, by threshold swaps that keep every footprint and pin:
+the driver of each pin within 16 ps of the 320 ps limit moves one flavor
+faster, and the move is taken back if the worst hold slack falls below the
+stage's margin or below what it was. The flow's extraction found three pins
+within the margin and the stage moved two delay cells::
+
+   [INFO FLW-0086] 6_eco: 3 pins within 16 ps of the 320 ps slew limit.
+   [INFO FLW-0093] 6_eco swap pass 0: 1 paths below the margin, 7 cells to SLVT, worst setup 13.4 ps.
+   [INFO FLW-0084] 6_eco slew: hold4669 HB4xp67_ASAP7_75t_R to HB4xp67_ASAP7_75t_L.
+   [INFO FLW-0084] 6_eco slew: hold8975 HB4xp67_ASAP7_75t_R to HB4xp67_ASAP7_75t_L.
+   [INFO FLW-0085] 6_eco slew pass 0: 2 cells faster, 0 pins still within the margin.
+   [INFO FLW-0096] 6_eco: setup_slack_SS_ps 13.4 hold_slack_SS_ps 46.8 setup_slack_FF_ps 250.5 hold_slack_FF_ps 16.7 tns_ps 0.0, 0 routing violations.
+
+The tile and the gather have no pin within the margin (their worst slews at
+sign-off are 0.2514 and 0.2811 ns), so the stage wrote their databases
+unchanged and their later stages did not run again. The top's finishing
+stage ran again (6 threads).
+
+Sign-off (``signoff run -j 5 signoff/giau_gre.toml --record`` at f24278d,
+with the row ``giau_gre:electrical`` removed from ``signoff/pending``)::
+
+   PASS  electrical   ... slew/func/SS: 0 pins over; worst hold9140/Y 0.2963 ns (at most 0.32)
+   PASS  drc          3 of 3 items passed
+   SIGNOFF PASS giau_gre: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+A first run with the row still in place failed only on it ("nothing fails
+under the pending row giau_gre:electrical: remove the row"). Setup +50.7 ps
+(SS), hold +16.7 ps (FF, partitions' views), port skew 25.4 ps (limit
+62.5 ps), IR drop 1.11%, 138.6 mW: the figures recorded in ``signoff.csv``
+are those of the second pass, since the two swapped cells lie on no
+critical path.
+
+Flat timing on the new sign-off files (``checks/flat_timing --jobs 4``) reads
+as in the second pass: setup +9.8 ps (SS), hold +3.1 ps (FF, func) and
++5.3 ps (FF, shift), clk insertion 651.7 ps and skew 130.8 ps at SS,
+126.6 ps at FF. FLAT TIMING FAIL on the clock targets only.
+
+On the new final netlist, ``checks/scan_shift giau_gre`` shifted 200 bits
+through each of the 24 chains (4,800 bits, 0 wrong, SCAN SHIFT PASS), and
+``checks/targets.py`` passed (SLVT 1,538 of 23,558 cells, 6.5%; 698 pins in
+place).

@@ -12,14 +12,14 @@ macros.
 
 ![Top level after routing](runs/giau_gre_final.png)
 
-The design is **not signed off**. Every level is routed to GDS and has had
-a full `signoff run`: the tile and the gather pass every check
-(`SIGNOFF PASS`), and the top is `SIGNOFF OPEN` with one miss (electrical:
-two pins 12 ps over the slew limit), listed in `signoff/pending`. Flat
-timing across the levels passes setup and hold but misses the insertion and
-skew targets. The figures come from the run and commit named in each row
-(runs/ holds the records: runs/first_pass.rst for the tile,
-runs/second_pass.rst for the gather and the top). RTL freeze is declared
+Every level is routed to GDS and signed off by a full `signoff run`: the
+tile, the gather and the top each read `SIGNOFF PASS`. The design as a
+whole is not yet closed: flat timing across the levels passes setup and hold
+but misses the insertion and skew targets of the clock balance through the
+hierarchy, which stays open in `signoff/pending`. The figures come from the
+run and commit named in each row (runs/ holds the records:
+runs/first_pass.rst for the tile, runs/second_pass.rst for the gather,
+runs/third_pass.rst for the top's sign-off). RTL freeze is declared
 below.
 
 ## Targets and results
@@ -39,7 +39,7 @@ below.
 | Top channels | at most 12 um | 11.664, 11.88 and 11.988 um | top floorplan script, 358768f |
 | Tile sign-off | `SIGNOFF PASS` | **PASS**, 27 checks: setup +58.5 ps SS, hold +6.9 ps FF, latency 273 ps, skew 32 ps, IR 0.79%, 25.76 mW | `signoff run signoff/gre_tile.toml`, de01817 |
 | Gather sign-off | `SIGNOFF PASS` | **PASS**, 27 checks: setup +70.6 ps SS, hold +5.3 ps FF, mean clock arrival 281 ps, skew 45 ps, IR 0.78% on VDD (limit 1%), 0 router violations, 21.60 mW | `signoff run signoff/gre_gather.toml --record`, 2e66a0f (runs/second_pass.rst) |
-| Top sign-off | `SIGNOFF PASS` | OPEN, 28 checks pass (levels pass too): setup +50.7 ps SS, hold +16.7 ps FF (partition views), DRC and LVS pass, mean clock arrival 545 ps, skew 97 ps, port skew 25 ps (limit 62.5), IR 1.11% (limit 2%), 138.6 mW; electrical open: 2 pins 12 ps over the 0.32 ns slew limit behind one hold delay cell | `signoff run signoff/giau_gre.toml --record`, 2e66a0f (runs/second_pass.rst) |
+| Top sign-off | `SIGNOFF PASS` | **PASS**, 29 checks: setup +50.7 ps SS, hold +16.7 ps FF (partition views), DRC and LVS pass, worst slew 0.2963 ns (limit 0.32), mean clock arrival 545 ps, skew 97 ps, port skew 25 ps (limit 62.5), IR 1.11% (limit 2%), 138.6 mW | `signoff run signoff/giau_gre.toml --record`, f24278d (runs/third_pass.rst) |
 | Insertion and skew through the hierarchy, flat | at most 595 ps and 100 ps per domain | clk 651.7 ps and 130.8 ps at SS (fails, third attempt); fab_clk 169.5 ps and 24.6 ps | `checks/flat_timing`, 2e66a0f |
 | Flat setup and hold, func and shift, SS and FF | at least 0 | setup +9.8 ps SS; hold +3.1 ps FF func, +5.3 ps FF shift; all pass | same |
 | Global routing overflow, router violations | 0 before detailed routing; 0 | 0 overflow and 0 router violations at every level | runs/first_pass.rst (tile), runs/second_pass.rst (gather, top) |
@@ -55,7 +55,7 @@ Closed: specification, interface, design review table, protocol models
 (`make model`), reference model, RTL of every unit, the self-checking
 testbench, constraints by mode, synthesis, floorplan, power grid, scan swap
 and stitching, placement, clock trees, routing, the routed-repair stage,
-fill and GDS at every level, and the tile's and the gather's sign-off.
+fill and GDS at every level, and the sign-off of all three levels (`SIGNOFF PASS` each).
 
 **RTL freeze** is declared on the RTL of commit 60c25f5, unchanged through
 this pass: the routed runs called for no RTL change (every miss below is
@@ -65,9 +65,6 @@ tile 98.064 x 91.26 um, gather 94.824 x 125.55 um.
 
 Open:
 
-- Top: sign-off's electrical check reads 0.3323 ns and 0.3316 ns of slew
-  (limit 0.32 ns) on the data net from the hold delay cell `hold4669` to
-  `r_id[2]`'s register; the tie-net slews of the first routed top are gone.
 - Flat timing across the levels (`checks/flat_timing`) fails on the clock:
   clk insertion 651.7 ps (limit 595) at the top's reset synchronizer and skew
   130.8 ps (limit 100) at SS, so the balance of the specification's clocking
@@ -77,9 +74,9 @@ Open:
 - `make signoff` has not been run end to end from a clean checkout; the
   partitions' stage results were kept across script edits that do not change
   them (listed in the records).
-- The routed-repair stage mends only what threshold swaps can: it adds no
-  cell and reroutes no net, since detailed routing on a routed database
-  rerouted every net in this flow.
+- The routed-repair stage mends only what threshold swaps can (setup, hold
+  and slew): it adds no cell and reroutes no net, since detailed routing on
+  a routed database rerouted every net in this flow.
 - The second revision's ECO script is not written; its pin-band trial on
   the current die routes without overflow but loads the west line to 80%.
 - Known weaknesses of the bench: slots above about 84 are never allocated, so
