@@ -59,10 +59,21 @@ stage_scripts = $(SHARED_SCRIPTS) flow/scripts/$(2).tcl $(sort $(wildcard flow/$
 PARTITION_VIEWS_FROM ?= final
 PARTITION_VIEWS := $(foreach level,$(PARTITIONS),$(if $(filter views,$(PARTITION_VIEWS_FROM)),build/$(level)/views/.done,build/$(level)/6_final.gds))
 
+# Threads of each level's physical stages
+# A stage repeats exactly only at a fixed thread count. The top's clock tree
+# stage gave a different tree at 7 threads than at 11 (its first sink region
+# moved by 2 nm), and hold repair then stopped at its buffer cap (RSZ-0060,
+# 6,227 buffers against 4,772), so each level's stages run at the thread count
+# that made its recorded results, whatever THREADS says. THREADS sets the
+# cores of synthesis, benches and sign-off.
+STAGE_THREADS_gre_tile ?= 4
+STAGE_THREADS_gre_gather ?= 8
+STAGE_THREADS_giau_gre ?= 11
+
 # Stage run
 # Each physical stage is one OpenROAD session on the level's results folder.
-run_stage = mkdir -p build/$(1)/logs && LEVEL=$(1) RESULTS=build/$(1) THREADS=$(THREADS) $(2) \
-  $(OPENROAD) -threads $(THREADS) -exit -no_init flow/scripts/$(3).tcl \
+run_stage = mkdir -p build/$(1)/logs && LEVEL=$(1) RESULTS=build/$(1) THREADS=$(STAGE_THREADS_$(1)) $(2) \
+  $(OPENROAD) -threads $(STAGE_THREADS_$(1)) -exit -no_init flow/scripts/$(3).tcl \
   2>&1 | tee build/$(1)/logs/$(3)$(4).log
 
 # Stages of one level

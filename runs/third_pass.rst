@@ -58,3 +58,39 @@ On the new final netlist, ``checks/scan_shift giau_gre`` shifted 200 bits
 through each of the 24 chains (4,800 bits, 0 wrong, SCAN SHIFT PASS), and
 ``checks/targets.py`` passed (SLVT 1,538 of 23,558 cells, 6.5%; 698 pins in
 place).
+
+Clock balance through the hierarchy: what the routed top shows
+--------------------------------------------------------------
+
+Read on the second-pass top with the sign-off netlists and parasitics of all
+three levels (SS, late arrivals, the same sessions as
+``checks/flat_timing``), the clk registers spread as follows:
+
+============  ==========  ======  ======  ======
+group         registers   first   mean    last
+============  ==========  ======  ======  ======
+top           4,589       550.3   583.4   651.7
+``u_gather``  6,058       547.6   568.6   598.8
+``u_tile0``   979         566.2   577.6   599.7
+``u_tile1``   979         561.4   572.9   595.0
+``u_tile2``   979         521.0   532.4   554.5
+``u_tile3``   979         540.0   551.4   573.5
+============  ==========  ======  ======  ======
+
+All ps. The partitions' registers lie within 550 plus or minus 50 ps; the miss
+is the top's own late registers (about 500 above 595 ps). The four latest are
+the reset synchronizers (``u_clk_reset`` and ``u_clk_fab_reset``, 651 ps),
+which the placer put by the reset ports at x = 3 um: their leaf buffer
+``clkbuf_leaf_103_clk_regs`` stands beside them and its parent
+``clkbuf_3_3_0_clk_regs`` at x = 132 um, so the stage between them takes
+101.8 ps (early, SS) where its siblings take 20 to 35. Next come 188
+registers at 630 to 640 ps behind RVT clock gates (``u_cmd_if.u_rsp_fifo``
+and others), whose gate balancing hung them on delay chains.
+
+Every buffer of the top's tree is SLVT, so after routing no swap can make a
+branch faster: the whole path from the root chain to the reset
+synchronizers is SLVT except the root buffer ``clk_root_delay_02963``
+(BUFx4, RVT; as SLVT it would take 27.4 ps off every register). Measured by
+single swaps on the routed top: a lightly loaded chain buffer moves 2.9 ps
+from LVT to SLVT and 5.4 ps from RVT to LVT, ``clkbuf_3_3_0_clk_regs``
+8.2 and 12.9 ps, ``clkbuf_leaf_103_clk_regs`` 14.0 and 26.8 ps.
