@@ -94,3 +94,60 @@ synchronizers is SLVT except the root buffer ``clk_root_delay_02963``
 single swaps on the routed top: a lightly loaded chain buffer moves 2.9 ps
 from LVT to SLVT and 5.4 ps from RVT to LVT, ``clkbuf_3_3_0_clk_regs``
 8.2 and 12.9 ps, ``clkbuf_leaf_103_clk_regs`` 14.0 and 26.8 ps.
+
+Fourth attempt: an LVT tree, trimmed after routing
+--------------------------------------------------
+
+The balance was set on the placement estimate in all three earlier attempts,
+and the routed result missed it by single branches. This attempt keeps the
+tree builder's balance but corrects it on the extracted routes, by threshold
+swaps of clock buffers and clock gates, which keep every footprint and pin so
+that no wire changes:
+
+* ``cts.tcl`` builds the top's tree of LVT buffers (the partitions' stay
+  SLVT), so that each branch can be made faster or slower after routing.
+* ``eco.tcl`` reads, on its extraction of the routed top, the arrival of clk
+  at each top register and at each partition's clock pin, adds each
+  partition's earliest and latest register latency behind its pin (read from
+  the routed partition with its own parasitics in a session of its own: tile
+  277.1 to 310.6 ps at SS, gather 276.2 to 327.4 ps), lays a window 85 ps
+  wide ending at most at 585 ps over the median at each corner, and then,
+  round by round, swaps for each register or partition outside the window
+  the clock cell nearest the root whose other registers the swap would not
+  push out, taking back any swap that lowers the worst setup or hold slack
+  below its margin.
+
+Its figures for the second-pass top, before and after the trim, agreed with
+flat timing to 3 ps (spread 133.6 ps against 130.8, latest 651.7 ps against
+651.7). On that top (SLVT tree, scratch copy) the trim made 105 swaps, all
+slower or towards faster clock gates, and left the spread at 121.0 ps and the
+latest register at 651.7 ps.
+
+The LVT run (scratch checkout, 7 threads, patch in
+``attempts/clock_trim_lvt.patch``)::
+
+   [INFO FLW-0060] after the tree: clk at SS over 4589 registers, latency 542 to 609 ps, mean 562 ps, skew 68 ps.
+   [INFO FLW-0073] 6_1_grt: setup_slack_SS_ps 34.3 hold_slack_SS_ps 46.6 setup_slack_FF_ps 267.6 hold_slack_FF_ps 25.0 tns_ps 0.0 overflow 0
+   [INFO FLW-0076] 6_route: 0 routing violations, 0 antenna violations.
+   [INFO FLW-0079] 6_eco clock balance before the trim: 4594 sinks, spread 139.7 ps, latest 685.2 ps, 3439 late and 622 early, window SS {500 585} FF {349 434}.
+   [INFO FLW-0076] 6_eco clock balance after the trim: 668 swaps, spread 118.9 ps, latest 640.7 ps.
+   [INFO FLW-0096] 6_eco: setup_slack_SS_ps 13.6 hold_slack_SS_ps 41.5 setup_slack_FF_ps 295.0 hold_slack_FF_ps 12.8 tns_ps 0.0, 0 routing violations.
+
+The routed LVT tree came out later and wider than the SLVT one (685.2 ps and
+139.7 ps before the trim); 668 swaps (629 faster, 39 slower) over 15 rounds
+brought it to 640.7 ps and 118.9 ps, still over both limits, and the last
+rounds found no cell left to swap. What limits it is the same branch as
+before: the tree builder again fed the reset synchronizers at x = 3.6 um from
+``clkbuf_3_3_0_clk_regs`` at x = 132 um, and that one stage took 137.7 ps
+(501.8 to 639.5 ps). Every cell above it is shared with registers near the
+window's early edge, so no swap there was allowed, and the cells of the
+branch itself were already SLVT. The next registers are 19 ps earlier
+(``parser_rst_n`` at 621.7 ps, a clock-domain synchronizer of the command
+interface at 617.4 ps), also at the west edge.
+
+Not kept: the committed flow stays as in the second pass, and the own check's
+pending row stays with the second pass's figures. What the records point to
+for a next attempt is the west-edge cluster itself: place the reset
+synchronizers near the tree's centre, whose reset nets fan out over the whole
+die in any case, or feed the cluster from the root chain, which passes
+5 um from it, through a delay chain of its own.

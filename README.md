@@ -68,9 +68,13 @@ Open:
 - Flat timing across the levels (`checks/flat_timing`) fails on the clock:
   clk insertion 651.7 ps (limit 595) at the top's reset synchronizer and skew
   130.8 ps (limit 100) at SS, so the balance of the specification's clocking
-  section (review case DR11) is not met after three attempts (RVT trees,
-  SLVT trees, partition clock buffers; runs/second_pass.rst). Flat setup and
-  hold pass in both modes.
+  section (review case DR11) is not met after four attempts (RVT trees,
+  SLVT trees, partition clock buffers; runs/second_pass.rst; an LVT tree
+  trimmed by threshold swaps after routing, which reached 640.7 ps and
+  118.9 ps and was not kept; runs/third_pass.rst). What limits it is one
+  branch: the reset synchronizers sit by the reset ports at the west edge,
+  and the tree feeds them through one 129 um stage of 100 to 140 ps. Flat
+  setup and hold pass in both modes.
 - `make signoff` has not been run end to end from a clean checkout; the
   partitions' stage results were kept across script edits that do not change
   them (listed in the records).
