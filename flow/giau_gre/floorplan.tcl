@@ -98,7 +98,10 @@ foreach group {w ar aw} {
     }
   }
 }
-set band_registers [lsort -unique $band_registers]
+# Sorted by name: the handles' text holds the object's address, which differs from run to run, and
+# the group's order steers legalization, so sorting the handles made the placement differ between
+# two runs of the same scripts.
+set band_registers [lmap name [lsort -unique [lmap inst $band_registers {$inst getName}]] {$block findInst $name}]
 set region [odb::dbRegion_create $block band_registers]
 odb::dbBox_create $region [ord::microns_to_dbu [expr {$gather_x - $channel}]] [ord::microns_to_dbu 1.08] \
   [ord::microns_to_dbu [expr {$gather_x + $gather_width + $channel}]] [ord::microns_to_dbu $band]

@@ -364,10 +364,13 @@ repair_design -max_wire_length 120
 # The top takes 25 ps: its first routed run lost 15 ps of fast-corner hold from the global-route
 # estimate to extraction, and flat timing read a port path's hold 8 ps worse than the top's own
 # sign-off on the partitions' views, whose port budgets count from a different mean arrival.
+# The buffer cap is 40% of the cells: one build of the top needed 4,772 hold buffers here and
+# another, from the same scripts with its port registers legalized in another order, 6,227, which
+# stopped at a cap of 30% (RSZ-0060). The partitions need far fewer.
 set hold_margin [expr {[info exists ::env(HOLD_MARGIN)] ? $::env(HOLD_MARGIN) : ($level eq "giau_gre" ? 25 : 10)}]
 repair_timing -setup -skip_vt_swap -skip_crit_vt_swap -repair_tns 100
 unset_dont_use [get_lib_cells HB*_ASAP7_75t_R]
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
 set_dont_use [get_lib_cells HB*_ASAP7_75t_R]
 
 # Legalize
