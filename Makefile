@@ -60,12 +60,10 @@ PARTITION_VIEWS_FROM ?= final
 PARTITION_VIEWS := $(foreach level,$(PARTITIONS),$(if $(filter views,$(PARTITION_VIEWS_FROM)),build/$(level)/views/.done,build/$(level)/6_final.gds))
 
 # Threads of each level's physical stages
-# A stage repeats exactly only at a fixed thread count. The top's clock tree
-# stage gave a different tree at 7 threads than at 11 (its first sink region
-# moved by 2 nm), and hold repair then stopped at its buffer cap (RSZ-0060,
-# 6,227 buffers against 4,772), so each level's stages run at the thread count
-# that made its recorded results, whatever THREADS says. THREADS sets the
-# cores of synthesis, benches and sign-off.
+# A stage is repeatable only at a fixed thread count, so each level's stages
+# run at the count that made its recorded results, whatever THREADS says.
+# (The tile and the gather came out the same at 7 threads as at 4 and 8.)
+# THREADS sets the cores of synthesis, benches and sign-off.
 STAGE_THREADS_gre_tile ?= 4
 STAGE_THREADS_gre_gather ?= 8
 STAGE_THREADS_giau_gre ?= 11

@@ -151,3 +151,40 @@ for a next attempt is the west-edge cluster itself: place the reset
 synchronizers near the tree's centre, whose reset nets fan out over the whole
 die in any case, or feed the cluster from the root chain, which passes
 5 um from it, through a delay chain of its own.
+
+make signoff from a clean checkout
+----------------------------------
+
+First run: a fresh clone of 1de1ff1 in a scratch folder, an empty HOME and
+``make -j2 signoff THREADS=7`` (1 h 43 min).
+
+* The tile and the gather were rebuilt from synthesis, and every result came
+  out as recorded: the same netlists, placements, trees and routes (the
+  databases are byte for byte those of the builds recorded in the first and
+  second passes, which ran with 4 and 8 threads), and ``signoff run`` read
+  SIGNOFF PASS with the recorded figures (tile +58.5 ps setup, +6.9 ps hold;
+  gather +65.8 ps and +5.3 ps in the flow's report).
+* The top stopped in its tree stage: hold repair after the tree reached its
+  buffer cap (``[ERROR RSZ-0060] Max buffer count reached``, after
+  ``Inserted 6227 hold buffers``; the recorded top had needed 4,772), so no
+  top database, sign-off or own check could follow, and ``make`` failed.
+  The own checks failed on the missing top files, as they should (scan shift,
+  four-state simulation, flat timing and targets each "does not exist").
+
+The cause was found by comparing the two builds stage by stage. The top's
+floorplan and global placement were the same cell for cell, but the port
+registers of the band group (``flow/giau_gre/floorplan.tcl``) were listed in
+a different order: the script sorted the registers' odb handles, whose text
+holds an address, so the order, and with it the legalization, changed from
+run to run. The tree builder then saw sink regions 2 nm apart, built a
+different tree (gate balancing spread 87 ps against 64), and hold repair
+needed 1,455 more buffers. The tree stage, run again at 11 threads on that
+placement, gave the 7-thread result again, so the thread count was not the
+cause (the message of 365c8f9 names it as the cause; that was wrong).
+
+Fixes (cfd03db): the band group is ordered by register name, and hold repair
+after the tree may use up to 40% of the cells (the gather uses 11%, the tile
+2%). Each level's stages also run at a pinned thread count now (tile 4,
+gather 8, top 11; 365c8f9), since runs repeat exactly only at a fixed count.
+With the group's order fixed, the top of any later build differs from the
+signed-off one, which was built with one unrepeatable order.
