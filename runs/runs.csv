@@ -35,3 +35,9 @@ gre_gather,pass2,signoff,70.6,0,5.3,0,0,4748.9,2e66a0f
 giau_gre,pass2,6_1_grt,-17.7,-17.7,25.1,0,,,2e66a0f
 giau_gre,pass2,6_eco,13.4,0,16.7,,0,,2e66a0f
 giau_gre,pass2,signoff,50.7,0,16.7,0,0,3794.9,2e66a0f
+giau_gre,pass3-slew,6_eco,13.4,0,16.7,,0,,f24278d
+giau_gre,pass3-slew,signoff,50.7,0,16.7,0,0,3794.9,f24278d
+giau_gre,pass3-dr11-lvt,6_1_grt,34.3,0,25.0,0,,,attempts/clock_trim_lvt.patch
+giau_gre,pass3-dr11-lvt,6_eco,13.6,0,12.8,,0,,attempts/clock_trim_lvt.patch
+giau_gre,pass3-head,6_1_grt,-8.3,-8.3,25.1,0,,,b5b1da8
+giau_gre,pass3-head,6_eco,12.1,0,17.4,,0,,b5b1da8

@@ -188,3 +188,69 @@ after the tree may use up to 40% of the cells (the gather uses 11%, the tile
 gather 8, top 11; 365c8f9), since runs repeat exactly only at a fixed count.
 With the group's order fixed, the top of any later build differs from the
 signed-off one, which was built with one unrepeatable order.
+
+Top rebuilt from the committed scripts (b5b1da8)
+------------------------------------------------
+
+With the band group ordered by name, the top was rebuilt from its floorplan
+with the committed Makefile and scripts at 11 threads, in a scratch checkout
+of b5b1da8 (``make -o build/gre_tile/6_final.gds -o
+build/gre_gather/6_final.gds -o build/giau_gre/1_synth.v final-giau_gre``),
+on the partitions' recorded views and GDS (copied; the tile's from de01817,
+the gather's from 2e66a0f) and the recorded top netlist (its synthesis inputs
+are unchanged)::
+
+   [INFO FLW-0052] Placed 320 W, AR and AW port registers in the band.
+   [INFO FLW-0066] Gate balancing pass 0: moved 28 clock gates, register spread 64 ps at SS.
+   [INFO FLW-0064] Added 1 buffers ahead of the tree root, mean latency 550 ps at SS.
+   [INFO RSZ-0032] Inserted 4768 hold buffers.
+   [INFO FLW-0065] 5_cts: worst setup slack 12.9 ps, TNS 0.0 ps, worst hold slack 9.4 ps.
+   [INFO FLW-0073] 6_1_grt: setup_slack_SS_ps -8.3 hold_slack_SS_ps 40.6 setup_slack_FF_ps 241.8 hold_slack_FF_ps 25.1 tns_ps -8.3 overflow 0
+   [INFO FLW-0076] 6_route: 0 routing violations, 0 antenna violations.
+   [INFO FLW-0086] 6_eco: 11 pins within 16 ps of the 320 ps slew limit.
+   [INFO FLW-0085] 6_eco slew pass 0: 6 cells faster, 1 pins still within the margin.
+   [INFO FLW-0096] 6_eco: setup_slack_SS_ps 12.1 hold_slack_SS_ps 41.4 setup_slack_FF_ps 255.4 hold_slack_FF_ps 17.4 tns_ps 0.0, 0 routing violations.
+
+The tree came out as in the second pass (the same gate moves, root chain and
+partition pin arrivals), with 4,768 hold buffers where the second pass had
+4,772. The routed-repair stage found 11 pins near the slew limit and moved
+six cells; the one left is ``tile_data[84]$_DFF_P_/SI``, whose driver could
+not move without taking hold below its margin (sign-off reads it at
+0.3087 ns, under the limit).
+
+Sign-off of this top: ``signoff run -j 14`` in the scratch checkout read
+SIGNOFF PASS with 28 checks (its lock check was not applicable there). The
+results were then copied into the repository's build folder and
+``signoff run -j 10 signoff/giau_gre.toml --record`` there read::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  drc          3 of 3 items passed, 789 s
+   SIGNOFF PASS giau_gre: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+ Setup
++33.3 ps (SS), hold +17.4 ps (FF, partitions' views), worst slew 0.3087 ns,
+mean clock arrival 548.5 ps, skew 72.6 ps, port skew 30.3 ps, IR drop 1.11%
+on VDD, 0 DRC violations, LVS clean, 138.59 mW, 23,573 placed cells.
+
+Own checks on it: ``checks/scan_shift giau_gre`` 4,800 bits over 24 chains,
+0 wrong (PASS); ``checks/targets.py`` PASS; ``checks/flat_timing``::
+
+   flat_timing SS func: func: worst setup slack 6.0 ps at u_tile3/gen_lane[0].u_lane.big_mantissa_q[4]$_SDFFCE_PN0P_/SI
+   flat_timing SS func: clock clk: 14563 registers, insertion 635.0 ps at u_cmd_if.u_rsp_fifo.storage[2][18]$_DFFE_PP_/CLK, earliest 529.5 ps at u_tile2/gen_lane[3].u_lane.operand_sticky_limit[0]$_SDFFCE_PP0P_/CLK, skew 105.5 ps
+   flat_timing FF func: func: worst hold slack 5.3 ps at u_gather/stream_end[11]$_SDFFE_PN0P_/SI
+   flat_timing FF func: clock clk: 14563 registers, insertion 434.2 ps at u_clk_reset.sync$_DFF_PN0_/CLK, earliest 336.3 ps at u_tile2/gen_lane[3].u_lane.operand_sticky_limit[0]$_SDFFCE_PP0P_/CLK, skew 97.9 ps
+   flat_timing FF shift: shift, scan_en free: worst hold slack 5.3 ps at u_gather/stream_end[11]$_SDFFE_PN0P_/SI
+   FLAT TIMING FAIL
+
+Setup and hold pass flat in both modes (SS hold +22.9 ps func and shift).
+The clock misses again at SS: insertion 635.0 ps and skew 105.5 ps; at FF
+the skew is 97.9 ps, inside the limit.
+
+The gather's tree and global route were also rerun at b5b1da8 in the working
+build (8 threads): 3,090 hold buffers and global-route figures identical to
+the second pass (setup +40.3 ps SS, hold +7.6 ps FF, 0 overflow). Its
+detailed route was stopped in its eleventh iteration to free the cores for
+the top, so the gather's routed results stay those of 2e66a0f, whose detailed
+route ran at 9 threads from its global route; a rebuild at the pinned 8
+threads need not repeat that route cell for cell. The first clean run's
+gather, at 7 threads throughout, routed with 0 violations and signed off with
+the recorded figures.

@@ -19,7 +19,7 @@ but misses the insertion and skew targets of the clock balance through the
 hierarchy, which stays open in `signoff/pending`. The figures come from the
 run and commit named in each row (runs/ holds the records:
 runs/first_pass.rst for the tile, runs/second_pass.rst for the gather,
-runs/third_pass.rst for the top's sign-off). RTL freeze is declared
+runs/third_pass.rst for the top, rebuilt from the scripts of b5b1da8). RTL freeze is declared
 below.
 
 ## Targets and results
@@ -32,16 +32,16 @@ below.
 | Coverage, lines and branches | 90% | passed (3 of 3 items) | same |
 | Mutants, all and control draws | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 | `signoff --only mutants`, see runs/mutants.rst |
 | Cells at first synthesis | about 126,000 (tile 24,000, gather 19,000, top 11,000) | 94,303 (tile 13,368, gather 27,212, top 13,619) | `make synth-*`, 6e039f1 |
-| Cells after routing | (estimate) | tile 13,537, gather 31,293, top 23,558 | `signoff run` and `checks/targets.py`, 2e66a0f |
-| SLVT share after routing | at most 32% | tile 20.7%, gather 5.7%, top 6.5% | `checks/targets.py`, 2e66a0f |
-| Scan shift through every chain of the final netlists | all bits | tile and gather 800 bits each (4 chains), top 4,800 bits (24 chains through both partitions), 0 wrong | `checks/scan_shift LEVEL`, de01817 (tile), 2e66a0f (gather, top) |
+| Cells after routing | (estimate) | tile 13,537, gather 31,293, top 23,573 | `signoff run` and `checks/targets.py`, 2e66a0f (partitions), b5b1da8 (top) |
+| SLVT share after routing | at most 32% | tile 20.7%, gather 5.7%, top 6.5% | `checks/targets.py`, 2e66a0f (partitions), b5b1da8 (top) |
+| Scan shift through every chain of the final netlists | all bits | tile and gather 800 bits each (4 chains), top 4,800 bits (24 chains through both partitions), 0 wrong | `checks/scan_shift LEVEL`, de01817 (tile), 2e66a0f (gather), b5b1da8 (top) |
 | Utilization at placement | tile 52%, gather 54% | 52.04%, 54.22% | trial placement, ef313f7 |
 | Top channels | at most 12 um | 11.664, 11.88 and 11.988 um | top floorplan script, 358768f |
 | Tile sign-off | `SIGNOFF PASS` | **PASS**, 27 checks: setup +58.5 ps SS, hold +6.9 ps FF, latency 273 ps, skew 32 ps, IR 0.79%, 25.76 mW | `signoff run signoff/gre_tile.toml`, de01817 |
 | Gather sign-off | `SIGNOFF PASS` | **PASS**, 27 checks: setup +70.6 ps SS, hold +5.3 ps FF, mean clock arrival 281 ps, skew 45 ps, IR 0.78% on VDD (limit 1%), 0 router violations, 21.60 mW | `signoff run signoff/gre_gather.toml --record`, 2e66a0f (runs/second_pass.rst) |
-| Top sign-off | `SIGNOFF PASS` | **PASS**, 29 checks: setup +50.7 ps SS, hold +16.7 ps FF (partition views), DRC and LVS pass, worst slew 0.2963 ns (limit 0.32), mean clock arrival 545 ps, skew 97 ps, port skew 25 ps (limit 62.5), IR 1.11% (limit 2%), 138.6 mW | `signoff run signoff/giau_gre.toml --record`, f24278d (runs/third_pass.rst) |
-| Insertion and skew through the hierarchy, flat | at most 595 ps and 100 ps per domain | clk 651.7 ps and 130.8 ps at SS (fails, third attempt); fab_clk 169.5 ps and 24.6 ps | `checks/flat_timing`, 2e66a0f |
-| Flat setup and hold, func and shift, SS and FF | at least 0 | setup +9.8 ps SS; hold +3.1 ps FF func, +5.3 ps FF shift; all pass | same |
+| Top sign-off | `SIGNOFF PASS` | **PASS**, 29 checks: setup +33.3 ps SS, hold +17.4 ps FF (partition views), DRC and LVS pass, worst slew 0.3087 ns (limit 0.32), mean clock arrival 548 ps, skew 73 ps, port skew 30 ps (limit 62.5), IR 1.11% (limit 2%), 138.6 mW | `signoff run signoff/giau_gre.toml --record`, b5b1da8 (runs/third_pass.rst) |
+| Insertion and skew through the hierarchy, flat | at most 595 ps and 100 ps per domain | clk 635.0 ps and 105.5 ps at SS (fails; 97.9 ps skew at FF); fab_clk 168.1 ps and 23.7 ps; DR11 missed in four attempts | `checks/flat_timing`, b5b1da8 |
+| Flat setup and hold, func and shift, SS and FF | at least 0 | setup +6.0 ps SS; hold +5.3 ps FF func and shift, +22.9 ps SS; all pass | same |
 | Global routing overflow, router violations | 0 before detailed routing; 0 | 0 overflow and 0 router violations at every level | runs/first_pass.rst (tile), runs/second_pass.rst (gather, top) |
 | Second-revision pin band (trial, current die) | routable | 0 overflow; west line 80% of the band's tracks (M4 95%), east line 50% | runs/giau_gre_eco_trial.rst, de01817 |
 
@@ -66,18 +66,25 @@ tile 98.064 x 91.26 um, gather 94.824 x 125.55 um.
 Open:
 
 - Flat timing across the levels (`checks/flat_timing`) fails on the clock:
-  clk insertion 651.7 ps (limit 595) at the top's reset synchronizer and skew
-  130.8 ps (limit 100) at SS, so the balance of the specification's clocking
-  section (review case DR11) is not met after four attempts (RVT trees,
-  SLVT trees, partition clock buffers; runs/second_pass.rst; an LVT tree
-  trimmed by threshold swaps after routing, which reached 640.7 ps and
-  118.9 ps and was not kept; runs/third_pass.rst). What limits it is one
-  branch: the reset synchronizers sit by the reset ports at the west edge,
-  and the tree feeds them through one 129 um stage of 100 to 140 ps. Flat
-  setup and hold pass in both modes.
-- `make signoff` has not been run end to end from a clean checkout; the
-  partitions' stage results were kept across script edits that do not change
-  them (listed in the records).
+  clk insertion 635.0 ps (limit 595) behind the command interface's clock
+  gates and skew 105.5 ps (limit 100) at SS on the top of b5b1da8 (651.7 ps
+  and 130.8 ps on the earlier top), so the balance of the specification's
+  clocking section (review case DR11) is not met after four attempts (RVT
+  trees, SLVT trees, partition clock buffers; runs/second_pass.rst; an LVT
+  tree trimmed by threshold swaps after routing, which reached 640.7 ps and
+  118.9 ps and was not kept; runs/third_pass.rst). What limits it: the reset
+  synchronizers sit by the reset ports at the west edge and the tree feeds
+  them through one 129 um stage of 100 to 140 ps, and the top's SLVT tree
+  cannot be made faster after routing. Flat setup and hold pass in both modes.
+- `make signoff` from a clean checkout has not yet run through to the end.
+  A clean run of 1de1ff1 rebuilt the tile and the gather exactly as recorded
+  and signed both off, then stopped at the top's tree stage (hold repair at
+  its buffer cap), because the top's band group was ordered by object
+  address; that is fixed (cfd03db), and the top rebuilt from the committed
+  scripts signs off (b5b1da8), but on the partitions' recorded results, not
+  in one clean run. The working build's gather holds a tree and global route
+  of b5b1da8 under a detailed route of 2e66a0f, so a `make` there routes the
+  gather again (runs/third_pass.rst).
 - The routed-repair stage mends only what threshold swaps can (setup, hold
   and slew): it adds no cell and reroutes no net, since detailed routing on
   a routed database rerouted every net in this flow.
@@ -105,11 +112,15 @@ installs what it needs and calls it.
 | `make synth-LEVEL` | ORFS synthesis with clock gates and multi-Vt, into `build/LEVEL/1_synth.v` |
 | `make place-LEVEL` | floorplan, power grid, scan and placement stages |
 | `make model` | the two Murphi models and their planted faults (needs rumur) |
-| `make signoff` | rebuilds every level and runs `signoff` and the own checks |
+| `make signoff` | rebuilds every level and runs `signoff` and the own checks; with `-j3` each level's sign-off starts once its GDS is written |
+| `make signoff-LEVEL` | one level's build and `signoff run` |
 | `make check-selftest` | shows every own check failing on its bad input |
 
 Stages rerun when the content of their inputs changes. `build/` may be a link
-to a scratch disk.
+to a scratch disk. The physical stages run at a pinned thread count per level
+(`STAGE_THREADS_gre_tile` 4, `STAGE_THREADS_gre_gather` 8,
+`STAGE_THREADS_giau_gre` 11), the counts of the recorded runs; `THREADS`
+sets synthesis, benches and `signoff run`.
 
 ## Tools
 
