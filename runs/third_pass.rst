@@ -158,12 +158,15 @@ make signoff from a clean checkout
 First run: a fresh clone of 1de1ff1 in a scratch folder, an empty HOME and
 ``make -j2 signoff THREADS=7`` (1 h 43 min).
 
-* The tile and the gather were rebuilt from synthesis, and every result came
-  out as recorded: the same netlists, placements, trees and routes (the
-  databases are byte for byte those of the builds recorded in the first and
-  second passes, which ran with 4 and 8 threads), and ``signoff run`` read
-  SIGNOFF PASS with the recorded figures (tile +58.5 ps setup, +6.9 ps hold;
-  gather +65.8 ps and +5.3 ps in the flow's report).
+* The tile and the gather were rebuilt from synthesis and ``signoff run``
+  read SIGNOFF PASS for both, with the recorded figures (tile: setup
+  +58.46 ps, hold +6.85 ps, 25.755 mW, 97,274 um of wire; gather: +70.63 ps,
+  +5.33 ps, 21.596 mW, 208,430 um, 4,748.9 um2 of cells). The tile's
+  synthesized netlist and its placed, tree, routed and final databases are
+  byte for byte those recorded (made with 4 threads); only its GDS differs in
+  bytes. The gather's databases differ in bytes from the recorded ones (made
+  with 8 and 9 threads), while every figure of its stage reports and its
+  sign-off is the same.
 * The top stopped in its tree stage: hold repair after the tree reached its
   buffer cap (``[ERROR RSZ-0060] Max buffer count reached``, after
   ``Inserted 6227 hold buffers``; the recorded top had needed 4,772), so no

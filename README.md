@@ -19,8 +19,8 @@ but misses the insertion and skew targets of the clock balance through the
 hierarchy, which stays open in `signoff/pending`. The figures come from the
 run and commit named in each row (runs/ holds the records:
 runs/first_pass.rst for the tile, runs/second_pass.rst for the gather,
-runs/third_pass.rst for the top, rebuilt from the scripts of b5b1da8). RTL freeze is declared
-below.
+runs/third_pass.rst for the top, rebuilt from the scripts of b5b1da8).
+RTL freeze is declared below.
 
 ## Targets and results
 
@@ -42,7 +42,7 @@ below.
 | Top sign-off | `SIGNOFF PASS` | **PASS**, 29 checks: setup +33.3 ps SS, hold +17.4 ps FF (partition views), DRC and LVS pass, worst slew 0.3087 ns (limit 0.32), mean clock arrival 548 ps, skew 73 ps, port skew 30 ps (limit 62.5), IR 1.11% (limit 2%), 138.6 mW | `signoff run signoff/giau_gre.toml --record`, b5b1da8 (runs/third_pass.rst) |
 | Insertion and skew through the hierarchy, flat | at most 595 ps and 100 ps per domain | clk 635.0 ps and 105.5 ps at SS (fails; 97.9 ps skew at FF); fab_clk 168.1 ps and 23.7 ps; DR11 missed in four attempts | `checks/flat_timing`, b5b1da8 |
 | Flat setup and hold, func and shift, SS and FF | at least 0 | setup +6.0 ps SS; hold +5.3 ps FF func and shift, +22.9 ps SS; all pass | same |
-| Global routing overflow, router violations | 0 before detailed routing; 0 | 0 overflow and 0 router violations at every level | runs/first_pass.rst (tile), runs/second_pass.rst (gather, top) |
+| Global routing overflow, router violations | 0 before detailed routing; 0 | 0 overflow and 0 router violations at every level | runs/first_pass.rst (tile), runs/second_pass.rst (gather), runs/third_pass.rst (top, b5b1da8) |
 | Second-revision pin band (trial, current die) | routable | 0 overflow; west line 80% of the band's tracks (M4 95%), east line 50% | runs/giau_gre_eco_trial.rst, de01817 |
 
 SRAM timing rests on the kit's typical-only fakeram views with a 10% derate
@@ -77,14 +77,14 @@ Open:
   them through one 129 um stage of 100 to 140 ps, and the top's SLVT tree
   cannot be made faster after routing. Flat setup and hold pass in both modes.
 - `make signoff` from a clean checkout has not yet run through to the end.
-  A clean run of 1de1ff1 rebuilt the tile and the gather exactly as recorded
-  and signed both off, then stopped at the top's tree stage (hold repair at
-  its buffer cap), because the top's band group was ordered by object
-  address; that is fixed (cfd03db), and the top rebuilt from the committed
-  scripts signs off (b5b1da8), but on the partitions' recorded results, not
-  in one clean run. The working build's gather holds a tree and global route
-  of b5b1da8 under a detailed route of 2e66a0f, so a `make` there routes the
-  gather again (runs/third_pass.rst).
+  A clean run of 1de1ff1 rebuilt the tile and the gather with their
+  recorded figures and signed both off, then stopped at the top's tree stage
+  (hold repair at its buffer cap), because the top's band group was ordered
+  by object address; that is fixed (cfd03db), and the top rebuilt from the
+  committed scripts signs off (b5b1da8), but on the partitions' recorded
+  results, not in one clean run (runs/third_pass.rst). The gather's recorded
+  detailed route ran at 9 threads, so a rebuild at the pinned 8 threads need
+  not repeat it cell for cell.
 - The routed-repair stage mends only what threshold swaps can (setup, hold
   and slew): it adds no cell and reroutes no net, since detailed routing on
   a routed database rerouted every net in this flow.
