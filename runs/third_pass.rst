@@ -257,3 +257,10 @@ route ran at 9 threads from its global route; a rebuild at the pinned 8
 threads need not repeat that route cell for cell. The first clean run's
 gather, at 7 threads throughout, routed with 0 violations and signed off with
 the recorded figures.
+
+CI
+--
+
+``.ci/run`` passed in a clean clone with an empty HOME at cfd03db (1,082 s,
+beside other runs) and at 0e1c81c (861 s); the later commits change only
+records and the README.
