@@ -17,6 +17,11 @@ module giau_gre_tb;
   real period_ns = 1.25;
   real fab_period_ns = 1.6667;
   real reset_ns = 26.7;
+  real fab_phase_ns;
+  real fab_stretch_ns = 0.0;
+  realtime clk_edge_time = 0;
+  realtime fab_edge_time = 0;
+  realtime fab_next_edge_time = 0;
   logic clk = 0;
   logic fab_clk = 0;
   logic rst_n = 0;
@@ -199,12 +204,30 @@ module giau_gre_tb;
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 1.25;
-    forever #(period_ns / 2.0) clk = ~clk;
+    forever begin
+      #(period_ns / 2.0);
+      clk = ~clk;
+      clk_edge_time = $realtime;
+    end
   end
 
+  // Start fab_clk at a phase drawn from the seed. The periods are close to 3 to 4, so the phase drifts only about
+  // 1 ns in a run, and a reset task can stretch one low phase to move it.
   initial begin
-    #0.31;
-    forever #(fab_period_ns / 2.0) fab_clk = ~fab_clk;
+    fab_phase_ns = random_ns(fab_period_ns);
+    note($sformatf("fab_clk starts %0.3f ns after clk", fab_phase_ns));
+    #(fab_phase_ns);
+    forever begin
+      fab_next_edge_time = $realtime + fab_period_ns / 2.0;
+      #(fab_period_ns / 2.0);
+      fab_clk = ~fab_clk;
+      fab_edge_time = $realtime;
+      if (!fab_clk && fab_stretch_ns > 0.0) begin
+        fab_next_edge_time = $realtime + fab_stretch_ns + fab_period_ns / 2.0;
+        #(fab_stretch_ns);
+        fab_stretch_ns = 0.0;
+      end
+    end
   end
 
   always @(posedge clk)
@@ -559,12 +582,45 @@ module giau_gre_tb;
 
     // Resets
 
+    // Move fab_clk against clk by up to one clk period at its next falling edge
+    function automatic void shift_clock_phase();
+      fab_stretch_ns = random_ns(period_ns);
+    endfunction
+
+    function automatic bit near_time(realtime moment);
+      return $realtime > moment - 0.02 && $realtime < moment + 0.02;
+    endfunction
+
+    // Keep a reset edge 20 ps clear of every clock edge, since on an edge the zero-delay simulation decides by
+    // event order whether that edge saw the reset
+    task automatic clear_of_edges();
+      while (near_time(clk_edge_time) || near_time(clk_edge_time + period_ns / 2.0) || near_time(fab_edge_time)
+             || near_time(fab_next_edge_time))
+        #0.02;
+    endtask
+
+    // Both resets together release apart by up to one fab_clk period, the first at the given length
     task automatic pulse_reset(input bit engine, input bit fabric, input real length_ns);
+      real spread;
+      bit engine_first;
+      shift_clock_phase();
+      clear_of_edges();
+      spread = (engine && fabric) ? random_ns(fab_period_ns) : 0.0;
+      engine_first = $urandom_range(1, 0);
+      note($sformatf("reset: rst_n %0d fab_rst_n %0d for %0.3f ns, fab_clk moved %0.3f ns, releases %0.3f ns apart",
+                     !engine, !fabric, length_ns, fab_stretch_ns, spread));
       if (engine)
         rst_n = 0;
       if (fabric)
         fab_rst_n = 0;
       #(length_ns);
+      clear_of_edges();
+      if (engine_first)
+        rst_n = 1;
+      else
+        fab_rst_n = 1;
+      #(spread);
+      clear_of_edges();
       rst_n = 1;
       fab_rst_n = 1;
       if (engine) begin
@@ -843,7 +899,53 @@ module giau_gre_tb;
       set_bases(32'h0014_0000, 32'h0024_0000, 32'h0034_0000, 32'h0140_0000, 32'h0204_0000);
       tags[0] = send_job(0, degrees.size());
       await_job(tags[0], 150_000.0);
+      slot_pileup();
       check_idle_registers();
+    endtask
+
+    // Hold W, then AW, off in turns while degree 1 destinations keep taking slots. Retired slots are then neither
+    // evicted nor freed, so the walker takes slots up to the engine's live maximum, and each later turn takes the
+    // high slots again while their bank words still hold the previous rows' sums.
+    task automatic slot_pileup();
+      int degrees [$];
+      logic [7:0] tag;
+      int held [3];
+      string channel;
+      note("backpressure: W and AW held off in turns, so slots pile up and high slots are taken again");
+      u_memory.interleave = 0;
+      u_memory.latency_min = 100;
+      u_memory.latency_max = 200;
+      u_memory.ar_ready_pct = 100;
+      u_memory.r_valid_pct = 100;
+      u_memory.b_valid_pct = 100;
+      degrees.delete();
+      repeat (900)
+        degrees.push_back(1);
+      void'(random_graph(32'h0018_0000, 32'h0028_0000, 32'h0038_0000, 32'h0180_0000, 0, degrees, 2048));
+      set_bases(32'h0018_0000, 32'h0028_0000, 32'h0038_0000, 32'h0180_0000, 32'h0208_0000);
+      tag = send_job(0, degrees.size());
+      while (!u_scoreboard.seen_ar)
+        @(posedge clk);
+      for (int turn = 0; turn < 3; turn++) begin
+        u_scoreboard.slots_held_max = 0;
+        channel = (turn % 2 == 0) ? "W" : "AW";
+        if (channel == "W")
+          u_memory.w_ready_pct = 0;
+        else
+          u_memory.aw_ready_pct = 0;
+        wait_clk(2000);
+        u_memory.w_ready_pct = 100;
+        u_memory.aw_ready_pct = 100;
+        held[turn] = u_scoreboard.slots_held_max;
+        note($sformatf("backpressure: %s held off, at least %0d slots held at once, so slot %0d or higher was taken",
+                       channel, held[turn], held[turn] - 1));
+        wait_clk(1500);
+      end
+      await_job(tag, 60_000.0);
+      foreach (held[turn])
+        if (held[turn] < 60)
+          fail($sformatf("backpressure: turn %0d held only %0d slots at once, at least 60 expected", turn,
+                         held[turn]));
     endtask
 
     task automatic test_errors();
@@ -1335,7 +1437,7 @@ module giau_gre_tb;
       while (!u_scoreboard.seen_ar)
         @(posedge clk);
       wait_clk(cycles_after_read);
-      #0.1;
+      #(0.05 + random_ns(period_ns - 0.1));
       note($sformatf("reset in traffic: rst_n %0d fab_rst_n %0d", !engine, !fabric));
       pulse_reset(engine, fabric, reset_ns);
     endtask
@@ -1355,13 +1457,16 @@ module giau_gre_tb;
       while (!u_scoreboard.seen_ar)
         @(posedge clk);
       wait_clk(300);
-      #0.1;
+      #(0.05 + random_ns(period_ns - 0.1));
+      shift_clock_phase();
+      clear_of_edges();
       rst_n = 0;
       #(reset_ns - 2.0);
       reset_register_model();
       drop_jobs();
       tag = send_read(REG_ID);
       #2.0;
+      clear_of_edges();
       rst_n = 1;
       await(tag, data);
       for (int k = 1; k <= 5; k++)
@@ -1386,7 +1491,7 @@ module giau_gre_tb;
       u_command.send(header(OP_WRITE, 4'd0, cut_tag, REG_ROWPTR_BASE, 32'h0000_0100));
       u_command.send(header(OP_WRITE, 4'd0, cut_tag, REG_WEIGHT_BASE, 32'h0000_0100));
       wait_accepted(accepted + 2);
-      #0.1;
+      #(0.05 + random_ns(fab_period_ns - 0.2));
       lost_tags[cut_tag] = 1;
       pulse_reset(1, 0, reset_ns);
       tag = send_read(REG_ID);
@@ -1420,13 +1525,14 @@ module giau_gre_tb;
       logic [63:0] data;
       logic [31:0] value;
       realtime arrival;
-      note($sformatf("reset_clk: rst_n with responses waiting, %0.2f ns after a fab_clk edge", 0.2 * phase));
+      note($sformatf("reset_clk: rst_n with responses waiting, %0.1f to %0.1f ns after a fab_clk edge", 0.2 * phase,
+                     0.2 * phase + 0.2));
       u_command.hold_ready_low = 1;
       for (int k = 0; k < 8; k++)
         tags.push_back(send_read(REG_ID));
       wait_clk(200);
       @(posedge fab_clk);
-      #(0.2 * phase);
+      #(0.2 * phase + random_ns(0.2));
       pulse_reset(1, 0, reset_ns);
       u_command.hold_ready_low = 0;
       wait_clk(150);
@@ -1480,7 +1586,7 @@ module giau_gre_tb;
       u_command.send(header(OP_WRITE, 4'd0, cut_tag, REG_OUTPUT_BASE, 32'h0000_0100));
       u_command.send(header(OP_WRITE, 4'd0, cut_tag, REG_ROWPTR_BASE, 32'h0000_0100));
       wait_accepted(u_command.accepted + 1);
-      #0.1;
+      #(0.05 + random_ns(fab_period_ns - 0.2));
       lost_tags[cut_tag] = 1;
       pulse_reset(0, 1, reset_ns);
       tag = send_read(REG_ID);
@@ -1520,7 +1626,7 @@ module giau_gre_tb;
           repeat (k)
             @(posedge fab_clk);
         end
-        #0.2;
+        #(0.05 + random_ns(fab_period_ns - 0.2));
         pulse_reset(0, 1, reset_ns);
         release_time = $realtime;
         u_command.hold_ready_low = 0;
@@ -1550,9 +1656,13 @@ module giau_gre_tb;
       // Empty command FIFO, then a command in the first cycle after
       note("reset_fab: reset with nothing queued");
       wait_clk(50);
+      #(0.05 + random_ns(period_ns - 0.1));
+      shift_clock_phase();
+      clear_of_edges();
       fab_rst_n = 0;
       #(reset_ns);
       tag = send_read(REG_ID);
+      clear_of_edges();
       fab_rst_n = 1;
       await(tag, data);
       short_job(tag, 32'h2_0000);
@@ -1572,7 +1682,7 @@ module giau_gre_tb;
       accepted = u_command.accepted;
       tag = send_read(REG_ID);
       wait_accepted(accepted + 1);
-      #(u_command.last_accept_time + 0.1 + point * period_ns - $realtime);
+      #(u_command.last_accept_time + 0.05 + random_ns(period_ns - 0.1) + point * period_ns - $realtime);
       pulse_reset(engine, fabric, reset_ns);
       if (fabric)
         u_command.words.delete();
@@ -1617,7 +1727,7 @@ module giau_gre_tb;
         while (!u_scoreboard.seen_ar)
           @(posedge clk);
         wait_clk($urandom_range(400, 1));
-        #0.07;
+        #(0.05 + random_ns(period_ns - 0.1));
         pulse_reset(kind != 2, kind != 1, reset_ns);
         if (kind == 2) begin
           wait_idle(60_000.0);

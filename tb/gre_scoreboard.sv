@@ -85,6 +85,10 @@ module gre_scoreboard
   longint unsigned other_beat_cycle = 0;
   int unsigned structure_runs = 0;
   int unsigned structure_run = 0;
+  int feature_dest_high = -1;
+  int unsigned job_w_beats = 0;
+  int unsigned job_aw_rows = 0;
+  int slots_held_max = 0;
 
   function automatic void add_job(job_t descriptor);
     jobs.push_back(descriptor);
@@ -118,6 +122,9 @@ module gre_scoreboard
     write_error = 0;
     b_count = 0;
     seen_ar = 0;
+    feature_dest_high = -1;
+    job_w_beats = 0;
+    job_aw_rows = 0;
     write_dest.delete();
     write_beats.delete();
     index_head.delete();
@@ -307,6 +314,7 @@ module gre_scoreboard
     int column;
     int unsigned key;
     logic [31:0] product;
+    int freed_bound;
 
     if (!rst_n) begin
       other_beat_cycle = cycle;
@@ -345,6 +353,8 @@ module gre_scoreboard
                              job.tag, araddr, key));
             else begin
               id_edge[arid] = index_head[key];
+              if (edge_dest[index_head[key]] > feature_dest_high)
+                feature_dest_high = edge_dest[index_head[key]];
               index_head[key] = edge_next[index_head[key]];
             end
           end
@@ -412,10 +422,24 @@ module gre_scoreboard
           end
         end
       end
-      if (wvalid && wready)
+      if (wvalid && wready) begin
         write_beats.push_back(wdata);
+        job_w_beats++;
+      end
       while (write_dest.size() > 0 && write_beats.size() >= 4)
         check_row();
+
+      // Count the slots held at once, from the ports alone. Every destination up to the one of the latest feature
+      // read has taken a slot. A slot is freed only after its row has entered the write queue of 16 rows and its
+      // address the two-entry AW queue, so at most 16 more rows than have begun on W are freed, and at most four
+      // more than have left on AW (the queue, the register ahead of it and the port register).
+      if (awvalid && awready)
+        job_aw_rows++;
+      freed_bound = int'((job_w_beats + 3) / 4) + 16;
+      if (int'(job_aw_rows) + 4 < freed_bound)
+        freed_bound = int'(job_aw_rows) + 4;
+      if (active && feature_dest_high + 1 - freed_bound > slots_held_max)
+        slots_held_max = feature_dest_high + 1 - freed_bound;
 
       // Count write responses
       if (bvalid && bready) begin

@@ -365,6 +365,11 @@ package gre_tb_pkg;
                    MUL_COUNT + ADD_COUNT + MAC_COUNT + ROUND_COUNT + 64 * CHAIN_GROUPS, mismatches));
   endfunction
 
+  // Random time from 0 to span, in steps of 1 ps
+  function automatic real random_ns(real span);
+    return real'($urandom_range(int'(span * 1000.0), 0)) / 1000.0;
+  endfunction
+
   // Random BF16 values of moderate size
   function automatic logic [15:0] random_bf16(int low_exponent, int high_exponent);
     logic [15:0] value;
