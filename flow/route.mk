@@ -13,8 +13,10 @@ build/$(1)/5_cts.odb: build/$(1)/cts.stamp
 	$(call run_stage,$(1),,cts)
 
 # Global and detailed routing
+# The top balances its clock against the routed partitions' register latencies.
 build/$(1)/route.stamp: build/$(1)/5_cts.odb FORCE
-	$$(call restamp,build/$(1)/5_cts.odb constraints/$(1)/flow.sdc $$(call stage_scripts,$(1),route),route)
+	$$(call restamp,build/$(1)/5_cts.odb constraints/$(1)/flow.sdc $$(call stage_scripts,$(1),route) \
+	  $(if $(filter giau_gre,$(1)),$(foreach level,$(PARTITIONS),build/$(level)/6_final.odb build/$(level)/6_final.spef)),route)
 
 build/$(1)/6_route.odb: build/$(1)/route.stamp
 	@echo "routing: $(1)"

@@ -300,7 +300,10 @@ dict for {inst net} $ram_clocks {
 if {$level in $partitions} {
   set target_latency [expr {[info exists ::env(PARTITION_LATENCY)] ? $::env(PARTITION_LATENCY) : 300}]
 } else {
-  set target_latency [expr {[info exists ::env(TOP_LATENCY)] ? $::env(TOP_LATENCY) : 550}]
+  # The top aims lower. The insertion limit of 595 ps applies to the late arrival, which the
+  # routed top read about 7% above the midway latency balanced here, and its registers spread
+  # over about 75 ps, so the mean must stay near 515 ps for the latest register to land inside.
+  set target_latency [expr {[info exists ::env(TOP_LATENCY)] ? $::env(TOP_LATENCY) : 515}]
 }
 set added 0
 set mean [lindex [dict get [report_latency "before the root chain"] clk SS] 1]

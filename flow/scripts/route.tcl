@@ -65,6 +65,11 @@ if {!$restart} {
   set before [corner_slacks]
   utl::info FLW 71 "6_1_grt before repair: $before"
 
+  # Balance the clock through the hierarchy, where the level has a script for it
+  if {[file exists flow/$level/clock_balance.tcl]} {
+    source flow/$level/clock_balance.tcl
+  }
+
   # Repair what the routes show, then route the moved nets again
   # Setup is repaired first, then hold at both corners with the same margin and delay cells as
   # after the tree. Setup gets a margin too, because the extracted slack of the routed tile came
