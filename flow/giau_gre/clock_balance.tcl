@@ -76,7 +76,7 @@ proc balance_input {cell} {
 set block [ord::get_db_block]
 set branches {}
 set branch_sinks {}
-dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+dict for {pin times} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
   set cells [balance_path [sta::sta_to_db_pin $pin]]
   set branch ""
   foreach cell $cells {
@@ -317,9 +317,9 @@ for {set pass 0} {$pass < 4} {incr pass} {
   lappend history $moves
   lassign [balance_state] centres spread
   balance_report "clock balance pass $pass, [expr {[llength $moves] / 4}] branches moved" $spread
-  set worst [lsort -real -decreasing -index 1 [lmap {name corners} $centres {list $name [lindex [dict get $corners SS] 1]}]]
+  set worst [lsort -real -decreasing -index 1 [lmap {name ranges} $centres {list $name [lindex [dict get $ranges SS] 1]}]]
   puts "clock balance latest branches: [lrange $worst 0 5]"
-  set worst [lsort -real -index 1 [lmap {name corners} $centres {list $name [lindex [dict get $corners SS] 0]}]]
+  set worst [lsort -real -index 1 [lmap {name ranges} $centres {list $name [lindex [dict get $ranges SS] 0]}]]
   puts "clock balance earliest branches: [lrange $worst 0 5]"
   set pass_spread [expr {[lindex [dict get $spread SS] 1] - [lindex [dict get $spread SS] 0]}]
   if {$pass_spread < $best_spread} {
