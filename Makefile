@@ -48,10 +48,11 @@ SYNTH_SCRIPTS := $(sort $(wildcard flow/synth/*))
 
 # Scripts of the physical stages
 # A change to a shared script reruns every stage, and a change to a stage's
-# own script reruns that stage and the ones after it.
+# own script reruns that stage and the ones after it. A level's scripts for
+# one stage alone stand in flow/LEVEL/STAGE/.
 STAGES := floorplan pdn place cts route eco finish views eco_trial
 SHARED_SCRIPTS := $(filter-out $(foreach stage,$(STAGES),flow/scripts/$(stage).tcl),$(sort $(wildcard flow/scripts/*.tcl)))
-stage_scripts = $(SHARED_SCRIPTS) flow/scripts/$(2).tcl $(sort $(wildcard flow/$(1)/*.tcl flow/pins/*.tcl))
+stage_scripts = $(SHARED_SCRIPTS) flow/scripts/$(2).tcl $(sort $(wildcard flow/$(1)/*.tcl flow/$(1)/$(2)/*.tcl flow/pins/*.tcl))
 
 # Views that the top reads from its partitions
 # They come from the routed partitions, or with PARTITION_VIEWS_FROM=views

@@ -66,8 +66,8 @@ if {!$restart} {
   utl::info FLW 71 "6_1_grt before repair: $before"
 
   # Balance the clock through the hierarchy, where the level has a script for it
-  if {[file exists flow/$level/clock_balance.tcl]} {
-    source flow/$level/clock_balance.tcl
+  if {[file exists flow/$level/route/clock_balance.tcl]} {
+    source flow/$level/route/clock_balance.tcl
   }
 
   # Repair what the routes show, then route the moved nets again

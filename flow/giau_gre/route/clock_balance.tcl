@@ -26,7 +26,7 @@ set internal {}
 foreach partition $partitions {
   set out $results/balance_$partition.tcl
   exec env LEVEL=$partition RESULTS=[file dirname $results]/$partition LATENCY_OUT=$out CORNERS=$corners \
-    THREADS=$::env(THREADS) openroad -threads $::env(THREADS) -exit -no_init flow/giau_gre/partition_latency.tcl \
+    THREADS=$::env(THREADS) openroad -threads $::env(THREADS) -exit -no_init flow/giau_gre/route/partition_latency.tcl \
     >@ stdout 2>@ stderr
   set file [open $out]
   dict set internal $partition [read -nonewline $file]
