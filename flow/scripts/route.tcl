@@ -88,8 +88,12 @@ if {!$restart} {
     detailed_placement
     check_placement -verbose
     if {[catch {global_route -end_incremental -congestion_report_file $congestion_report} message]} {
-      write_db $results/6_1_grt-failed.odb
-      utl::error FLW 72 "Global routing overflows after repair ($message). See $congestion_report."
+      # Route every net again, since the incremental router runs no congestion iterations
+      utl::warn FLW 78 "Incremental routing after repair round $round overflows ($message). Routing every net again."
+      if {[catch {global_route -congestion_iterations 100 -congestion_report_file $congestion_report} message]} {
+        write_db $results/6_1_grt-failed.odb
+        utl::error FLW 72 "Global routing overflows after repair ($message). See $congestion_report."
+      }
     }
     estimate_parasitics -global_routing
     utl::info FLW 77 "6_1_grt repair round $round: [corner_slacks]"
