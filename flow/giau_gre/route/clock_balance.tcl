@@ -72,21 +72,7 @@ proc balance_input {cell} {
 
 # Find the branches and the registers behind each
 # A top register belongs to the nearest clock gate above it, or else to its leaf buffer, which
-# may drive registers and the tree builder's dummy loads only. A partition belongs to its clock
-# pin buffer. A register whose leaf also drives other clock cells stays where it is, but counts
-# in the spread.
-proc balance_dummy_load {inst} {
-  set output [$inst findITerm Y]
-  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
-    return 1
-  }
-  foreach iterm [[$output getNet] getITerms] {
-    if {[$iterm isInputSignal]} {
-      return 0
-    }
-  }
-  return 1
-}
+# may drive registers only. A partition belongs to its clock pin buffer.
 set block [ord::get_db_block]
 set branches {}
 set branch_sinks {}
@@ -99,26 +85,20 @@ dict for {pin times} [dict get [::clock_arrival::latencies [::clock_arrival::mac
       break
     }
   }
-  set movable 1
   if {$branch eq "" && [llength $cells] > 0} {
     set branch [lindex $cells 0]
     foreach iterm [[[$branch findITerm Y] getNet] getITerms] {
-      set load [$iterm getInst]
-      set master [$load getMaster]
-      if {[$iterm isInputSignal] && ([$master isBlock] || [string match ICG* [$master getName]]
-          || ([regexp {^(BUF|INV)} [$master getName]] && ![balance_dummy_load $load]))} {
-        set movable 0
+      set master [[$iterm getInst] getMaster]
+      if {[$iterm isInputSignal] && ([$master isBlock] || [regexp {^(BUF|INV|ICG)} [$master getName]])} {
+        set branch ""
       }
     }
   }
   if {$branch ne ""} {
     dict lappend branch_sinks [$branch getName] [list register $pin]
-    if {$movable} {
-      dict set branches [$branch getName] $branch
-    }
+    dict set branches [$branch getName] $branch
   }
 }
-utl::info FLW 123 "Clock balance: [dict size $branches] of [dict size $branch_sinks] branches can move."
 foreach inst [$block getInsts] {
   set partition [[$inst getMaster] getName]
   if {$partition in $partitions} {
