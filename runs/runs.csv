@@ -41,3 +41,7 @@ giau_gre,pass3-dr11-lvt,6_1_grt,34.3,0,25.0,0,,,attempts/clock_trim_lvt.patch
 giau_gre,pass3-dr11-lvt,6_eco,13.6,0,12.8,,0,,attempts/clock_trim_lvt.patch
 giau_gre,pass3-head,6_1_grt,-8.3,-8.3,25.1,0,,,b5b1da8
 giau_gre,pass3-head,6_eco,12.1,0,17.4,,0,,b5b1da8
+giau_gre,clean-c511d71,signoff,21.0,0,15.6,0,0,3874.8,c511d71
+giau_gre,pass4-balance,6_1_grt,-20.4,-25.3,25.1,0,,,1c1e5a9
+giau_gre,pass4-balance,6_eco,13.7,0,19.3,,0,,1c1e5a9
+giau_gre,pass4-balance,signoff,27.2,0,19.3,0,0,3897.1,1c1e5a9

@@ -19,30 +19,32 @@ but misses the insertion and skew targets of the clock balance through the
 hierarchy, which stays open in `signoff/pending`. The figures come from the
 run and commit named in each row (runs/ holds the records:
 runs/first_pass.rst for the tile, runs/second_pass.rst for the gather,
-runs/third_pass.rst for the top, rebuilt from the scripts of b5b1da8).
+runs/fourth_pass.rst for the top of 1c1e5a9 and the first complete
+`make signoff`; runs/third_pass.rst for the earlier tops).
 RTL freeze is declared below.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Sustained throughput (`bench_throughput_pct`) | at least 90% of one row per 4 cycles | 91.36% | `signoff run` at every level, 332e103 (RTL of 60c25f5) |
-| Shared-bus throughput (no target) | ceiling 91.8% | 88.57% | same |
-| Bench runs on RTL and on the routed netlists (gatesim) | all pass | 11 of 11 on RTL; gate-level runs (gatesim) pass at every level | same |
+| Sustained throughput (`bench_throughput_pct`) | at least 90% of one row per 4 cycles | 91.10% (91.36% before the bench's clock phase was drawn from the seed) | `signoff run signoff/giau_gre.toml`, 1c1e5a9 (RTL of 60c25f5) |
+| Shared-bus throughput (no target) | ceiling 91.8% | 88.54% | same |
+| Bench runs on RTL and on the routed netlists (gatesim) | all pass | 11 of 11 on RTL; gate-level runs (gatesim) pass at every level | same for the top; 332e103 and the clean run of c511d71 for the partitions |
 | Coverage, lines and branches | 90% | passed (3 of 3 items) | same |
-| Mutants, all and control draws | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 | `signoff --only mutants`, see runs/mutants.rst |
+| Mutants, all and control draws | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 | `signoff --only mutants`, d45b88a, see runs/mutants.rst |
 | Cells at first synthesis | about 126,000 (tile 24,000, gather 19,000, top 11,000) | 94,303 (tile 13,368, gather 27,212, top 13,619) | `make synth-*`, 6e039f1 |
-| Cells after routing | (estimate) | tile 13,537, gather 31,293, top 23,573 | `signoff run` and `checks/targets.py`, 2e66a0f (partitions), b5b1da8 (top) |
-| SLVT share after routing | at most 32% | tile 20.7%, gather 5.7%, top 6.5% | `checks/targets.py`, 2e66a0f (partitions), b5b1da8 (top) |
-| Scan shift through every chain of the final netlists | all bits | tile and gather 800 bits each (4 chains), top 4,800 bits (24 chains through both partitions), 0 wrong | `checks/scan_shift LEVEL`, de01817 (tile), 2e66a0f (gather), b5b1da8 (top) |
+| Cells after routing | (estimate) | tile 13,537, gather 31,293, top 24,563 | `signoff run` and `checks/targets.py`, 2e66a0f (partitions), 1c1e5a9 (top) |
+| SLVT share after routing | at most 32% | tile 20.7%, gather 5.7%, top 6.2% | `checks/targets.py`, 2e66a0f (partitions), 1c1e5a9 (top) |
+| Scan shift through every chain of the final netlists | all bits | tile and gather 800 bits each (4 chains), top 4,800 bits (24 chains through both partitions), 0 wrong | `checks/scan_shift LEVEL`, de01817 (tile), 2e66a0f (gather), 1c1e5a9 (top) |
 | Utilization at placement | tile 52%, gather 54% | 52.04%, 54.22% | trial placement, ef313f7 |
 | Top channels | at most 12 um | 11.664, 11.88 and 11.988 um | top floorplan script, 358768f |
 | Tile sign-off | `SIGNOFF PASS` | **PASS**, 27 checks: setup +58.5 ps SS, hold +6.9 ps FF, latency 273 ps, skew 32 ps, IR 0.79%, 25.76 mW | `signoff run signoff/gre_tile.toml`, de01817 |
 | Gather sign-off | `SIGNOFF PASS` | **PASS**, 27 checks: setup +70.6 ps SS, hold +5.3 ps FF, mean clock arrival 281 ps, skew 45 ps, IR 0.78% on VDD (limit 1%), 0 router violations, 21.60 mW | `signoff run signoff/gre_gather.toml --record`, 2e66a0f (runs/second_pass.rst) |
-| Top sign-off | `SIGNOFF PASS` | **PASS**, 29 checks: setup +33.3 ps SS, hold +17.4 ps FF (partition views), DRC and LVS pass, worst slew 0.3087 ns (limit 0.32), mean clock arrival 548 ps, skew 73 ps, port skew 30 ps (limit 62.5), IR 1.11% (limit 2%), 138.6 mW | `signoff run signoff/giau_gre.toml --record`, b5b1da8 (runs/third_pass.rst) |
-| Insertion and skew through the hierarchy, flat | at most 595 ps and 100 ps per domain | clk 635.0 ps and 105.5 ps at SS (fails; 97.9 ps skew at FF); fab_clk 168.1 ps and 23.7 ps; DR11 missed in four attempts | `checks/flat_timing`, b5b1da8 |
-| Flat setup and hold, func and shift, SS and FF | at least 0 | setup +6.0 ps SS; hold +5.3 ps FF func and shift, +22.9 ps SS; all pass | same |
-| Global routing overflow, router violations | 0 before detailed routing; 0 | 0 overflow and 0 router violations at every level | runs/first_pass.rst (tile), runs/second_pass.rst (gather), runs/third_pass.rst (top, b5b1da8) |
+| Top sign-off | `SIGNOFF PASS` | **PASS**, 29 checks: setup +27.2 ps SS, hold +19.3 ps FF (partition views), DRC and LVS pass, worst slew 0.3034 ns (limit 0.32), mean clock arrival 519 ps, port skew 28 ps (limit 62.5), IR 1.02% (limit 2%), 138.7 mW | `signoff run signoff/giau_gre.toml --record`, 1c1e5a9 (runs/fourth_pass.rst) |
+| Insertion and skew through the hierarchy, flat | at most 595 ps and 100 ps per domain | clk 634.5 ps and 118.6 ps at SS (fails; 121.2 ps skew at FF), set by four reset synchronizers; every other register within 515.9 to 594.4 ps; fab_clk 167.0 ps and 23.5 ps; DR11 missed in five attempts | `checks/flat_timing`, 1c1e5a9 |
+| Flat setup and hold, func and shift, SS and FF | at least 0 | setup +4.3 ps SS; hold +5.3 ps FF func and shift, +22.9 ps SS; all pass | same |
+| Global routing overflow, router violations | 0 before detailed routing; 0 | 0 overflow and 0 router violations at every level | runs/first_pass.rst (tile), runs/second_pass.rst (gather), runs/fourth_pass.rst (top, 1c1e5a9) |
+| `make signoff` from a clean checkout | every check passes | ran to the end at c511d71 (167 min): tile and gather PASS, top FAIL on `record` alone (cell area 2.1% off the recorded top), scan, four-state and targets PASS, flat timing FAIL (clock) | clean clone, empty HOME, `make -j3 signoff THREADS=4` (runs/fourth_pass.rst) |
 | Second-revision pin band (trial, current die) | routable | 0 overflow; west line 80% of the band's tracks (M4 95%), east line 50% | runs/giau_gre_eco_trial.rst, de01817 |
 
 SRAM timing rests on the kit's typical-only fakeram views with a 10% derate
@@ -66,34 +68,38 @@ tile 98.064 x 91.26 um, gather 94.824 x 125.55 um.
 Open:
 
 - Flat timing across the levels (`checks/flat_timing`) fails on the clock:
-  clk insertion 635.0 ps (limit 595) behind the command interface's clock
-  gates and skew 105.5 ps (limit 100) at SS on the top of b5b1da8 (651.7 ps
-  and 130.8 ps on the earlier top), so the balance of the specification's
-  clocking section (review case DR11) is not met after four attempts (RVT
-  trees, SLVT trees, partition clock buffers; runs/second_pass.rst; an LVT
-  tree trimmed by threshold swaps after routing, which reached 640.7 ps and
-  118.9 ps and was not kept; runs/third_pass.rst). What limits it: the reset
-  synchronizers sit by the reset ports at the west edge and the tree feeds
-  them through one 129 um stage of 100 to 140 ps, and the top's SLVT tree
-  cannot be made faster after routing. Flat setup and hold pass in both modes.
-- `make signoff` from a clean checkout has not yet run through to the end.
-  A clean run of 1de1ff1 rebuilt the tile and the gather with their
-  recorded figures and signed both off, then stopped at the top's tree stage
-  (hold repair at its buffer cap), because the top's band group was ordered
-  by object address; that is fixed (cfd03db), and the top rebuilt from the
-  committed scripts signs off (b5b1da8), but on the partitions' recorded
-  results, not in one clean run (runs/third_pass.rst). The gather's recorded
-  detailed route ran at 9 threads, so a rebuild at the pinned 8 threads need
-  not repeat it cell for cell.
+  on the top of 1c1e5a9, clk insertion 634.5 ps (limit 595) and skew
+  118.6 ps (limit 100) at SS, 121.2 ps of skew at FF, so the balance of the
+  specification's clocking section (review case DR11) is not met after five
+  attempts (runs/second_pass.rst, runs/third_pass.rst, runs/fourth_pass.rst).
+  The fifth balances the top's clock branches against the routed
+  partitions on the global-route estimate, which brought every register but
+  four within 515.9 to 594.4 ps. The four are the reset synchronizers of
+  clk, placed by the reset ports at the west edge and clocked through one
+  129 um stage of the tree, for which no nearer tree net exists. Flat setup
+  and hold pass in both modes.
+- `make signoff` from a clean checkout ran to the end once, at c511d71
+  (167 min), and failed: the tile and the gather were rebuilt and signed off,
+  but the top's tree stage mirrored one cell more than the recorded run
+  (`optimize_mirroring`, from the same placement and thread count), its
+  routing and hold repair diverged, and sign-off's `record` check failed on
+  its cell area (2.1% off); flat timing failed on the clock as above. The
+  top is therefore not yet rebuilt exactly from a clean checkout; the cause
+  of the mirroring difference was not proven (runs/fourth_pass.rst).
 - The routed-repair stage mends only what threshold swaps can (setup, hold
   and slew): it adds no cell and reroutes no net, since detailed routing on
   a routed database rerouted every net in this flow.
 - The second revision's ECO script is not written; its pin-band trial on
   the current die routes without overflow but loads the west line to 80%.
-- Known weaknesses of the bench: slots above about 84 are never allocated, so
-  their first-touch clear is untested; synchronizer delays are not randomized
-  in the reset tests; the mutant survivors in runs/mutants.rst are argued
-  unobservable by reading, not by proof.
+- Known weaknesses of the bench: the mutant survivors in runs/mutants.rst
+  are argued unobservable by reading, not by proof, and the random clock
+  phases and reset offsets of the reset tests caught none of the
+  synchronizer survivors.
+- A finding of the bench runs: no more than about 87 destination slots can
+  be held at once (runs/mutants.rst), so slots 87 to 255 of the slot manager
+  are never allocated. The RTL keeps the 256 slots of the specification; the
+  bench reaches slots 0 to 85 twice and fails on a first-touch clear broken
+  for slot 80 or for slots 64 and up.
 - The pending rows are in `signoff/pending`; each has its figure.
 
 ## Using the repository
