@@ -170,10 +170,29 @@ kept pass was wider (88.5 ps against 69.5 ps), so the run was stopped at
 global route and the change taken back (88d2d4f). What the records point to
 is the synchronizers' placement itself.
 
+Trial: reset synchronizers by the tree
+--------------------------------------
+
+The four synchronizer flops were then put in a placement region 8 um square
+in the middle of the top region, among the tree's leaves
+(``attempts/reset_sync_region.patch``), and the top rebuilt from its
+floorplan in a scratch checkout (11 threads). The region changed the whole
+placement. The tree stage's mean latency rose from 518 ps to 556 ps, with
+no root buffer to take out, and hold repair after the tree needed 6,811
+buffers (4,458 before). At global route, before repair, setup read -77.1 ps
+(-48.9 ps before), and the balance ended at a spread of 99.9 ps (69.5 ps
+before), with the partitions' pin buffers at both ends (515.4 ps and
+615.3 ps). The run was stopped there, since neither the level nor the
+spread could come out better than in the fifth attempt. Not kept.
+
 Not closed
 ----------
 
-The clock balance through the hierarchy stays open after five attempts,
-with the pending row ``own:flat_timing`` at this top's figures. The
+The clock balance through the hierarchy stays open after five attempts and
+two trials, with the pending row ``own:flat_timing`` at this top's figures.
+Placing the synchronizers elsewhere moves the whole top placement, so a next
+attempt has to fix them near the tree without disturbing the rest, for
+example as fixed cells next to a leaf once the placement is done, with the
+tree and balance built after that. The
 committed flow is the one of this run (1c1e5a9 and 88d2d4f build the same
 top).
