@@ -64,17 +64,25 @@ targets                 PASS
 
 The tile's databases and every partition view came out byte for byte as
 recorded, and so did the top's floorplan, power grid and placement. The
-top's tree stage did not: its last step, ``optimize_mirroring``, mirrored
-9,474 cells where the recorded run mirrored 9,473 (``DPL-0020``), from the
-same placement and scripts at the same thread count. Global routing and
-hold repair then diverged (524 and 417 hold buffers at global route
-against 749, 74 and 1), so the top's cell area moved by 2.1% and its
-clock came out worse than the recorded top's (664.4 ps and 131.3 ps
-against 635.0 ps and 105.5 ps). The cause was not proven. A likely one: in an
-excerpt of OpenROAD's mirroring source read here, the step collects its nets
-from a map and then sorts them by length, so if that map is ordered by
-object address, nets of equal length come in another order in each run. The flow still runs
-it, so a rebuild of the top need not repeat the recorded top, and
+top's tree stage did not. The first line of its log that differs is that of
+its last step, ``optimize_mirroring``: 9,474 mirrored cells where the
+recorded run mirrored 9,473 (``DPL-0020``), from the same placement and
+scripts at the same thread count. Global routing and hold repair then
+diverged (524 and 417 hold buffers at global route against 749, 74 and 1),
+so the top's cell area moved by 2.1% and its clock came out worse than the
+recorded top's (664.4 ps and 131.3 ps against 635.0 ps and 105.5 ps).
+
+Two repeat runs narrow this down. The tree stage of the current scripts,
+run twice at the same time from the top's placement in two scratch folders
+whose paths have the same length (11 threads each), wrote the same database
+byte for byte (9,470 mirrored cells), while the same stage run by ``make``
+in the repository's build folder had mirrored 9,469 and written another.
+Three sessions of ``optimize_mirroring`` alone on the placed top, in one
+folder, gave the same 444 mirrored cells and orientations. So the stage
+repeats in the same surroundings and not across folders, which points to an
+order taken from object addresses inside the tool (as with the band group's
+order that cfd03db fixed), but the step that does it was not found. Until
+it is, a rebuild of the top need not repeat the recorded top, and
 sign-off's ``record`` check can fail on a clean rebuild. This stays open.
 
 Fifth attempt: balance at global route

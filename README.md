@@ -84,8 +84,10 @@ Open:
   (`optimize_mirroring`, from the same placement and thread count), its
   routing and hold repair diverged, and sign-off's `record` check failed on
   its cell area (2.1% off); flat timing failed on the clock as above. The
-  top is therefore not yet rebuilt exactly from a clean checkout; the cause
-  of the mirroring difference was not proven (runs/fourth_pass.rst).
+  top's tree stage repeats byte for byte in two folders of equal path
+  length but not across folders, so some step orders objects by address;
+  it was not found, and the top is not yet rebuilt exactly from a clean
+  checkout (runs/fourth_pass.rst).
 - The routed-repair stage mends only what threshold swaps can (setup, hold
   and slew): it adds no cell and reroutes no net, since detailed routing on
   a routed database rerouted every net in this flow.
