@@ -193,14 +193,25 @@ before), with the partitions' pin buffers at both ends (515.4 ps and
 615.3 ps). The run was stopped there, since neither the level nor the
 spread could come out better than in the fifth attempt. Not kept.
 
+A second trial left the placement as it was and moved only the four flops
+(and the tie cells beside them) to the centroid of the top's registers,
+(143.2, 60.2) um, at the start of the tree stage
+(``attempts/reset_sync_move.patch``; tree stage and global route in a
+scratch folder, 11 threads). The tree builder still gave another tree:
+mean 552 ps (518 ps before), 6,770 hold buffers, and at global route a
+balanced spread of 85.5 ps around a median of 576.3 ps (69.5 ps around
+557.3 ps before). Stopped at global route, not kept. The tree builder's
+result moves a long way for a small change of its sinks, so the
+synchronizers' branch may need a tree net of its own, built after the tree.
+
 Not closed
 ----------
 
 The clock balance through the hierarchy stays open after five attempts and
-two trials, with the pending row ``own:flat_timing`` at this top's figures.
-Placing the synchronizers elsewhere moves the whole top placement, so a next
-attempt has to fix them near the tree without disturbing the rest, for
-example as fixed cells next to a leaf once the placement is done, with the
-tree and balance built after that. The
+three trials, with the pending row ``own:flat_timing`` at this top's figures.
+Placing the synchronizers elsewhere, by region or by moving them before
+the tree, changed the whole tree, so a next attempt should leave the tree
+as it is and feed the synchronizers' leaf from a tree net of its own,
+started from the root after the tree is built and balanced with the rest. The
 committed flow is the one of this run (1c1e5a9 and 88d2d4f build the same
 top).
