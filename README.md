@@ -76,8 +76,10 @@ Open:
   partitions on the global-route estimate, which brought every register but
   four within 515.9 to 594.4 ps. The four are the reset synchronizers of
   clk, placed by the reset ports at the west edge and clocked through one
-  129 um stage of the tree, for which no nearer tree net exists. Flat setup
-  and hold pass in both modes.
+  129 um stage of the tree, for which no nearer tree net exists. Two
+  trials that placed them by the tree (a region, or a move before the tree)
+  changed the whole tree and were stopped at global route. Flat setup and
+  hold pass in both modes.
 - `make signoff` from a clean checkout ran to the end once, at c511d71
   (167 min), and failed: the tile and the gather were rebuilt and signed off,
   but the top's tree stage mirrored one cell more than the recorded run
