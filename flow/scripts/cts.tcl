@@ -377,8 +377,15 @@ repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
 set_dont_use [get_lib_cells HB*_ASAP7_75t_R]
 
 # Legalize
+# The top leaves out the mirroring pass. On the top its result depended on the session's
+# surroundings: the same placed database gave 9,469 mirrored cells run from one folder and 9,470
+# from a folder with a longer path or with a longer environment, and every later stage differed
+# from there on. Without it, the tree stage wrote the same database byte for byte from both
+# folders. The partitions' tree stages came out byte for byte in a clean checkout, so they keep it.
 detailed_placement
-optimize_mirroring
+if {$level ne "giau_gre"} {
+  optimize_mirroring
+}
 check_placement -verbose
 
 # Report and write
