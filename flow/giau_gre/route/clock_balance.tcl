@@ -16,9 +16,19 @@
 # from the routed partition in a session of its own.
 
 set balance_window [expr {[info exists ::env(BALANCE_WINDOW)] ? $::env(BALANCE_WINDOW) : 70}]
+# The window's late edge stays at or below a ceiling that leaves room under the 595 ps insertion
+# limit. On the top of 1c1e5a9 the latest branch read 592.5 ps here and its registers 594.4 ps in
+# flat timing on the sign-off extraction, the earliest 523.0 ps here and 515.9 ps there, so the
+# ceiling of 586 ps keeps about 7 ps of the limit for the estimate's error.
+set balance_ceiling [expr {[info exists ::env(BALANCE_CEILING)] ? $::env(BALANCE_CEILING) : 586}]
+set balance_passes 10
 set balance_margin 4
-set balance_tap_loads 3
+# A tree net takes one new branch a pass: two branches moved onto one net together made it later
+# by about 5 ps each, and with three allowed, a pair of clock gates swapped between two nets pass
+# after pass without settling.
+set balance_tap_loads 1
 set balance_max_distance 60.0
+set balance_far_distance 100.0
 set balance_wire_delay 0.2
 
 # Read each partition's register latencies behind its clock pin
@@ -73,40 +83,45 @@ proc balance_input {cell} {
 # Find the branches and the registers behind each
 # A top register belongs to the nearest clock gate above it, or else to its leaf buffer, which
 # may drive registers only. A partition belongs to its clock pin buffer.
-set block [ord::get_db_block]
-set branches {}
-set branch_sinks {}
-dict for {pin times} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
-  set cells [balance_path [sta::sta_to_db_pin $pin]]
-  set branch ""
-  foreach cell $cells {
-    if {[string match ICG* [[$cell getMaster] getName]]} {
-      set branch $cell
-      break
-    }
-  }
-  if {$branch eq "" && [llength $cells] > 0} {
-    set branch [lindex $cells 0]
-    foreach iterm [[[$branch findITerm Y] getNet] getITerms] {
-      set master [[$iterm getInst] getMaster]
-      if {[$iterm isInputSignal] && ([$master isBlock] || [regexp {^(BUF|INV|ICG)} [$master getName]])} {
-        set branch ""
+proc balance_find_branches {} {
+  global branches branch_sinks partitions
+  set block [ord::get_db_block]
+  set branches {}
+  set branch_sinks {}
+  dict for {pin times} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+    set cells [balance_path [sta::sta_to_db_pin $pin]]
+    set branch ""
+    foreach cell $cells {
+      if {[string match ICG* [[$cell getMaster] getName]]} {
+        set branch $cell
+        break
       }
     }
+    if {$branch eq "" && [llength $cells] > 0} {
+      set branch [lindex $cells 0]
+      foreach iterm [[[$branch findITerm Y] getNet] getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[$iterm isInputSignal] && ([$master isBlock] || [regexp {^(BUF|INV|ICG)} [$master getName]])} {
+          set branch ""
+        }
+      }
+    }
+    if {$branch ne ""} {
+      dict lappend branch_sinks [$branch getName] [list register $pin]
+      dict set branches [$branch getName] $branch
+    }
   }
-  if {$branch ne ""} {
-    dict lappend branch_sinks [$branch getName] [list register $pin]
-    dict set branches [$branch getName] $branch
+  foreach inst [$block getInsts] {
+    set partition [[$inst getMaster] getName]
+    if {$partition in $partitions} {
+      set buffer [[driver_of [[$inst findITerm clk] getNet]] getInst]
+      dict lappend branch_sinks [$buffer getName] [list $partition [get_pins [$inst getName]/clk]]
+      dict set branches [$buffer getName] $buffer
+    }
   }
 }
-foreach inst [$block getInsts] {
-  set partition [[$inst getMaster] getName]
-  if {$partition in $partitions} {
-    set buffer [[driver_of [[$inst findITerm clk] getNet]] getInst]
-    dict lappend branch_sinks [$buffer getName] [list $partition [get_pins [$inst getName]/clk]]
-    dict set branches [$buffer getName] $buffer
-  }
-}
+set block [ord::get_db_block]
+balance_find_branches
 
 # Tree nets that a branch can be hung on
 # A tree net is driven by a buffer and reached from the clock port through buffers only.
@@ -157,6 +172,17 @@ proc balance_flavor {cell direction} {
     return ""
   }
   set master [[ord::get_db] findMaster ${base}_ASAP7_75t_[lindex $order $index]]
+  return [expr {$master eq "NULL" ? "" : $master}]
+}
+
+# The next larger clock gate of the same flavor, or empty
+# A clock gate that is late with no faster flavor left drives its load faster one size up. The
+# wider cell is legalized with the repairs that follow.
+proc balance_upsize {cell} {
+  if {![regexp {^ICGx([0-9]+)_ASAP7_75t_(R|L|SL)$} [[$cell getMaster] getName] -> size flavor]} {
+    return ""
+  }
+  set master [[ord::get_db] findMaster ICGx[expr {$size + 1}]_ASAP7_75t_$flavor]
   return [expr {$master eq "NULL" ? "" : $master}]
 }
 
@@ -235,16 +261,218 @@ proc balance_report {label spread} {
   utl::info FLW 122 "$label: [join $text {, }], global-route estimate."
 }
 
+# Registers far from the tree
+# The tree builder can give a few registers at the die's edge a leaf of their own, far from its
+# parent: the reset synchronizers of clk stand in the west channel beside the clock and reset
+# ports, and their leaf's wire of 129 um, over tile 0, made them 40 ps later than every other
+# register through the hierarchy. No tree net runs within reach of such a leaf, so a branch move
+# cannot mend it. Instead the registers move, with the cells that serve only them (the tie cells,
+# and the hold buffer and inverter between a synchronizer's two stages), next to the top's leaf
+# whose registers lie nearest the common centre, onto its net. The old leaf and its dummy loads
+# go. The tree stays as built otherwise.
+set balance_remote_distance 80.0
+set balance_remote_registers 8
+set balance_remote_reach 15.0
+
+# A cell that the tree builder added as a load only: its output drives nothing
+proc balance_dummy_load {inst} {
+  set output [$inst findITerm Y]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    return 1
+  }
+  foreach iterm [[$output getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc balance_distance {a b} {
+  lassign [$a getLocation] ax ay
+  lassign [$b getLocation] bx by
+  ord::dbu_to_microns [expr {abs($ax - $bx) + abs($ay - $by)}]
+}
+
+# Leaves that drive only registers and dummy loads, far from the driver of their input
+proc balance_remote_leaves {} {
+  global balance_remote_distance balance_remote_registers
+  set registers {}
+  dict for {pin times} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+    set iterm [sta::sta_to_db_pin $pin]
+    dict set registers [[$iterm getInst] getName] $iterm
+  }
+  set leaves {}
+  foreach net [[ord::get_db_block] getNets] {
+    set driver [driver_of $net]
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set leaf [$driver getInst]
+    set parent [driver_of [[$leaf findITerm A] getNet]]
+    if {$parent eq "" || [balance_distance $leaf [$parent getInst]] <= $balance_remote_distance} {
+      continue
+    }
+    set clocked {}
+    set dummies {}
+    set other 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      if {[dict exists $registers [$load getName]] && [dict get $registers [$load getName]] eq $iterm} {
+        lappend clocked $iterm
+      } elseif {[regexp {^(BUF|INV)} [[$load getMaster] getName]] && [balance_dummy_load $load]} {
+        lappend dummies $load
+      } else {
+        set other 1
+      }
+    }
+    if {!$other && [llength $clocked] > 0 && [llength $clocked] <= $balance_remote_registers} {
+      lappend leaves [list $leaf $clocked $dummies]
+    }
+  }
+  return $leaves
+}
+
+# The registers' cells and those near them whose outputs serve only the group
+proc balance_remote_group {leaf clocked} {
+  global balance_remote_reach
+  set group {}
+  foreach iterm $clocked {
+    dict set group [[$iterm getInst] getName] [$iterm getInst]
+  }
+  set changed 1
+  while {$changed} {
+    set changed 0
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[dict exists $group [$inst getName]] || [[$inst getMaster] isBlock]
+          || [balance_distance $inst $leaf] > $balance_remote_reach || $inst eq $leaf} {
+        continue
+      }
+      set outputs 0
+      set inside 1
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+          continue
+        }
+        incr outputs
+        foreach load [[$iterm getNet] getITerms] {
+          if {[$load isInputSignal] && ![dict exists $group [[$load getInst] getName]]} {
+            set inside 0
+          }
+        }
+        if {[[$iterm getNet] getBTermCount] > 0} {
+          set inside 0
+        }
+      }
+      if {$outputs > 0 && $inside} {
+        dict set group [$inst getName] $inst
+        set changed 1
+      }
+    }
+  }
+  return [dict values $group]
+}
+
+# Only a leaf whose registers lie outside the window moves: one at the edge that the tree built
+# in time (such as port registers next to a partition's pins) stays where its data needs it.
+lassign [balance_state] centres spread
+set centre [lindex [dict get $spread SS] 2]
+set remote {}
+foreach entry [balance_remote_leaves] {
+  lassign $entry leaf clocked dummies
+  set times [lmap iterm $clocked {
+    dict get [balance_latency [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]] SS
+  }]
+  set low [tcl::mathfunc::min {*}$times]
+  set high [tcl::mathfunc::max {*}$times]
+  set inside [expr {$low >= $centre - $balance_window / 2.0
+                    && $high <= min($centre + $balance_window / 2.0, $balance_ceiling)}]
+  utl::info FLW 126 "Clock balance: leaf [$leaf getName], [format %.1f [balance_distance $leaf\
+    [[driver_of [[$leaf findITerm A] getNet]] getInst]]] um from its parent, clocks [llength $clocked]\
+    registers at [format %.1f $low] to [format %.1f $high] ps, [expr {$inside ? "inside" : "outside"}] the window."
+  if {!$inside} {
+    lappend remote $entry
+  }
+}
+if {[llength $remote] > 0} {
+  global_route -start_incremental
+  foreach entry $remote {
+    lassign $entry leaf clocked dummies
+    # The leaf of the top whose registers lie nearest the common centre
+    set target ""
+    dict for {name branch} $branches {
+      if {![string match BUF* [[$branch getMaster] getName]] || $branch eq $leaf} {
+        continue
+      }
+      set kinds [lsort -unique [lmap sink [dict get $branch_sinks $name] {lindex $sink 0}]]
+      if {$kinds ne "register"} {
+        continue
+      }
+      lassign [dict get $centres $name SS] low high
+      set miss [expr {abs(($low + $high) / 2 - $centre)}]
+      if {$target eq "" || $miss < $target_miss} {
+        set target $branch
+        set target_miss $miss
+      }
+    }
+    if {$target eq ""} {
+      utl::warn FLW 124 "Clock balance: no leaf to take the registers of [$leaf getName]."
+      continue
+    }
+    set group [balance_remote_group $leaf $clocked]
+    lassign [$leaf getLocation] leaf_x leaf_y
+    lassign [$target getLocation] target_x target_y
+    foreach inst $group {
+      lassign [$inst getLocation] x y
+      $inst setLocation [expr {$x - $leaf_x + $target_x}] [expr {$y - $leaf_y + $target_y}]
+      $inst setPlacementStatus PLACED
+    }
+    set target_net [[$target findITerm Y] getNet]
+    foreach iterm $clocked {
+      $iterm disconnect
+      $iterm connect $target_net
+    }
+    utl::info FLW 125 "Clock balance: [llength $clocked] registers of [$leaf getName],\
+      [format %.1f [balance_distance $leaf [[driver_of [[$leaf findITerm A] getNet]] getInst]]] um from its parent,\
+      moved with [expr {[llength $group] - [llength $clocked]}] cells to [$target getName] ([format %.1f $target_miss] ps off the centre):\
+      [lsort [lmap inst $group {$inst getName}]]."
+    # The old leaf now drives only its dummy loads
+    foreach dummy $dummies {
+      odb::dbInst_destroy $dummy
+    }
+    set leaf_net [[$leaf findITerm Y] getNet]
+    odb::dbInst_destroy $leaf
+    if {[$leaf_net getITermCount] + [$leaf_net getBTermCount] == 0} {
+      odb::dbNet_destroy $leaf_net
+    }
+  }
+  detailed_placement
+  check_placement -verbose
+  global_route -end_incremental
+  estimate_parasitics -placement
+  estimate_parasitics -global_routing
+  balance_find_branches
+}
+
 # Balance, pass by pass
 # Each pass moves every branch that lies off the centre, routes the moved nets again and reads the
-# new arrivals, since a move loads one tree net and unloads another. The pass with the narrowest
-# spread at the slow corner is kept, and the passes after it are taken back.
+# new arrivals, since a move loads one tree net and unloads another. The pass with the best score
+# at the slow corner is kept, and the passes after it are taken back. The score is the spread, with
+# twice the amount by which the latest branch passes the ceiling added.
+proc balance_score {spread} {
+  global balance_ceiling
+  lassign [dict get $spread SS] low high
+  expr {$high - $low + 2 * max(0.0, $high - $balance_ceiling)}
+}
 lassign [balance_state] centres spread
 balance_report "clock balance before" $spread
-set best_spread [expr {[lindex [dict get $spread SS] 1] - [lindex [dict get $spread SS] 0]}]
+set best_spread [balance_score $spread]
 set best_pass -1
 set history {}
-for {set pass 0} {$pass < 4} {incr pass} {
+for {set pass 0} {$pass < $balance_passes} {incr pass} {
   set centre [lindex [dict get $spread SS] 2]
   set taps {}
   foreach tap [balance_tree_nets] {
@@ -256,7 +484,7 @@ for {set pass 0} {$pass < 4} {incr pass} {
   set moves {}
   set added {}
   set low_edge [expr {$centre - $balance_window / 2.0}]
-  set high_edge [expr {$centre + $balance_window / 2.0}]
+  set high_edge [expr {min($centre + $balance_window / 2.0, $balance_ceiling)}]
   dict for {name branch} $branches {
     lassign [dict get $centres $name SS] low high
     if {$high - $low > $balance_window} {
@@ -272,22 +500,30 @@ for {set pass 0} {$pass < 4} {incr pass} {
     set now [dict get [balance_latency [get_pins [$branch getName]/[[$input getMTerm] getName]]] SS]
     set wanted [expr {$now - $error}]
     lassign [$branch getLocation] x y
-    set best ""
-    foreach tap $taps {
-      lassign $tap net cells latency tap_x tap_y
-      if {$branch in $cells || ([dict exists $added [$net getName]] && [dict get $added [$net getName]] >= $balance_tap_loads)} {
-        continue
+    set master [balance_flavor $branch [expr {$error > 0 ? "faster" : "slower"}]]
+    # Look for a tree net within reach first, and further out only for a branch whose cell has no
+    # flavor left to take
+    foreach reach [list $balance_max_distance $balance_far_distance] {
+      set best ""
+      foreach tap $taps {
+        lassign $tap net cells latency tap_x tap_y
+        if {$branch in $cells || ([dict exists $added [$net getName]] && [dict get $added [$net getName]] >= $balance_tap_loads)} {
+          continue
+        }
+        set distance [ord::dbu_to_microns [expr {abs($tap_x - $x) + abs($tap_y - $y)}]]
+        if {$distance > $reach} {
+          continue
+        }
+        set miss [expr {abs($latency + $balance_wire_delay * $distance - $wanted)}]
+        set cost [expr {$miss + 0.1 * $distance}]
+        if {$best eq "" || $cost < $best_cost} {
+          set best $net
+          set best_cost $cost
+          set best_miss $miss
+        }
       }
-      set distance [ord::dbu_to_microns [expr {abs($tap_x - $x) + abs($tap_y - $y)}]]
-      if {$distance > $balance_max_distance} {
-        continue
-      }
-      set miss [expr {abs($latency + $balance_wire_delay * $distance - $wanted)}]
-      set cost [expr {$miss + 0.1 * $distance}]
-      if {$best eq "" || $cost < $best_cost} {
-        set best $net
-        set best_cost $cost
-        set best_miss $miss
+      if {($best ne "" && $best ne [$input getNet] && $best_miss <= abs($error) / 2) || $master ne ""} {
+        break
       }
     }
     # Move the branch where a tree net brings it at least halfway, or else make its cell one
@@ -299,7 +535,9 @@ for {set pass 0} {$pass < 4} {incr pass} {
         from [[$input getNet] getName] to [$best getName], expected miss [format %.1f $best_miss] ps"
       continue
     }
-    set master [balance_flavor $branch [expr {$error > 0 ? "faster" : "slower"}]]
+    if {$master eq "" && $error > 0} {
+      set master [balance_upsize $branch]
+    }
     if {$master ne ""} {
       lappend moves cell $branch [$branch getMaster] $master
       puts "clock balance swap: $name [format %.1f $low] to [format %.1f $high] ps, [[$branch getMaster] getName] to [$master getName]"
@@ -321,7 +559,7 @@ for {set pass 0} {$pass < 4} {incr pass} {
   puts "clock balance latest branches: [lrange $worst 0 5]"
   set worst [lsort -real -index 1 [lmap {name ranges} $centres {list $name [lindex [dict get $ranges SS] 0]}]]
   puts "clock balance earliest branches: [lrange $worst 0 5]"
-  set pass_spread [expr {[lindex [dict get $spread SS] 1] - [lindex [dict get $spread SS] 0]}]
+  set pass_spread [balance_score $spread]
   if {$pass_spread < $best_spread} {
     set best_spread $pass_spread
     set best_pass $pass
