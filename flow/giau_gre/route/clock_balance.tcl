@@ -28,7 +28,10 @@ set balance_margin 4
 # after pass without settling.
 set balance_tap_loads 1
 set balance_max_distance 60.0
-set balance_far_distance 100.0
+# A branch whose cell has no flavor left looks further out. The tiles' clock pin buffers stand at the
+# ends of the channels, where the nearest tree nets early enough to take a late tile lay 101 to
+# 108 um away on the rebuilt top of 6c789f8.
+set balance_far_distance [expr {[info exists ::env(BALANCE_FAR)] ? $::env(BALANCE_FAR) : 120.0}]
 set balance_wire_delay 0.2
 
 # Read each partition's register latencies behind its clock pin
