@@ -152,9 +152,15 @@ proc slew_driver {name} {
   return [sta::sta_to_db_inst [get_cells -of_objects $pin]]
 }
 
+# A level's own repairs on the routed database, before the margins are read
+set feedthrough_swapped 0
+foreach hook [lsort [glob -nocomplain flow/$level/eco/*.tcl]] {
+  source $hook
+}
+
 set slew_pins [slew_violators]
 utl::info FLW 86 "6_eco: [dict size $slew_pins] pins within $slew_margin ps of the $slew_limit ps slew limit."
-set needs_timing [expr {[sta::worst_slack -max] < $setup_margin || [sta::worst_slack -min] < $hold_margin
+set needs_timing [expr {$feedthrough_swapped > 0 || [sta::worst_slack -max] < $setup_margin || [sta::worst_slack -min] < $hold_margin
   || [dict size $slew_pins] > 0}]
 if {!$needs_timing} {
   utl::info FLW 91 "6_eco: nothing to mend, the routed database is written unchanged."
