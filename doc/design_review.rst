@@ -94,7 +94,8 @@ Testbench runs are named by their ``+test`` value.
      - serious
      - Top registers balanced to 500 to 595 ps, partitions at 550 plus or
        minus 50 ps
-     - flat timing and skew over all registers after the top's tree
+     - flat timing and skew over all registers after the top's tree: met
+       on the top of 39d71c1 (clk 518.4 to 592.0 ps at SS)
    * - DR12
      - With scan_en held at 1 the flow sees gated registers unclocked in
        shift and repairs no shift hold
@@ -107,8 +108,9 @@ Testbench runs are named by their ``+test`` value.
      - serious
      - The project's flat timing script times shift with scan_en free at
        both corners and fails on a scan flop with no clock
-     - ``checks/flat_timing`` (run so far only as a placement estimate, so
-       the routed result is open)
+     - ``checks/flat_timing`` on the sign-off netlists and parasitics of
+       every level: shift with scan_en free passes at SS and FF, every
+       scan flop clocked (top of 39d71c1)
    * - R2
      - After rst_n alone, the rest of a command packet cut by the reset is
        parsed as a new header

@@ -45,3 +45,9 @@ giau_gre,clean-c511d71,signoff,21.0,0,15.6,0,0,3874.8,c511d71
 giau_gre,pass4-balance,6_1_grt,-20.4,-25.3,25.1,0,,,1c1e5a9
 giau_gre,pass4-balance,6_eco,13.7,0,19.3,,0,,1c1e5a9
 giau_gre,pass4-balance,signoff,27.2,0,19.3,0,0,3897.1,1c1e5a9
+giau_gre,pass5-first,6_1_grt,15.5,0,18.0,0,,,6c789f8
+giau_gre,pass5-reach,6_1_grt,-18.6,-18.6,25.0,0,,,8664955
+giau_gre,pass5-reach,6_eco,25.6,0,12.8,,0,,8664955
+giau_gre,pass5-reach,signoff,31.0,0,12.8,0,0,3870.3,8664955
+giau_gre,pass5-feedthrough,6_eco,39.7,0,12.8,,0,,39d71c1
+giau_gre,pass5-feedthrough,signoff,34.3,0,12.8,0,0,3870.3,39d71c1

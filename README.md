@@ -13,38 +13,41 @@ macros.
 ![Top level after routing](runs/giau_gre_final.png)
 
 Every level is routed to GDS and signed off by a full `signoff run`: the
-tile, the gather and the top each read `SIGNOFF PASS`. The design as a
-whole is not yet closed: flat timing across the levels passes setup and hold
-but misses the insertion and skew targets of the clock balance through the
-hierarchy, which stays open in `signoff/pending`. The figures come from the
-run and commit named in each row (runs/ holds the records:
-runs/first_pass.rst for the tile, runs/second_pass.rst for the gather,
-runs/fourth_pass.rst for the top of 1c1e5a9 and the first complete
-`make signoff`; runs/third_pass.rst for the earlier tops).
-RTL freeze is declared below.
+tile, the gather and the top each read `SIGNOFF PASS`. Flat timing across
+the levels (`checks/flat_timing`, every level's sign-off netlist and
+parasitics) passes setup and hold in both modes and meets the clock balance
+through the hierarchy: clk reaches every register of all levels within
+518.4 to 592.0 ps at SS (limit 595 ps, skew 73.6 ps, limit 100 ps). The
+figures come from the run and commit named in each row; the top's are
+those of 39d71c1, the partitions' were rebuilt at 6c789f8 on an empty build
+folder and came out as recorded at de01817 (tile) and 2e66a0f (gather).
+runs/ holds the records: runs/first_pass.rst for the tile,
+runs/second_pass.rst for the gather, runs/fifth_pass.rst for the top of
+39d71c1, runs/fourth_pass.rst and runs/third_pass.rst for the earlier tops
+and the first complete `make signoff`. RTL freeze is declared below.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Sustained throughput (`bench_throughput_pct`) | at least 90% of one row per 4 cycles | 91.10% (91.36% before the bench's clock phase was drawn from the seed) | `signoff run signoff/giau_gre.toml`, 1c1e5a9 (RTL of 60c25f5) |
+| Sustained throughput (`bench_throughput_pct`) | at least 90% of one row per 4 cycles | 91.10% (91.36% before the bench's clock phase was drawn from the seed) | `signoff run signoff/giau_gre.toml`, 39d71c1 (RTL of 60c25f5) |
 | Shared-bus throughput (no target) | ceiling 91.8% | 88.54% | same |
 | Bench runs on RTL and on the routed netlists (gatesim) | all pass | 11 of 11 on RTL; gate-level runs (gatesim) pass at every level | same for the top; 332e103 and the clean run of c511d71 for the partitions |
 | Coverage, lines and branches | 90% | passed (3 of 3 items) | same |
 | Mutants, all and control draws | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 | `signoff --only mutants`, d45b88a, see runs/mutants.rst |
 | Cells at first synthesis | about 126,000 (tile 24,000, gather 19,000, top 11,000) | 94,303 (tile 13,368, gather 27,212, top 13,619) | `make synth-*`, 6e039f1 |
-| Cells after routing | (estimate) | tile 13,537, gather 31,293, top 24,563 | `signoff run` and `checks/targets.py`, 2e66a0f (partitions), 1c1e5a9 (top) |
-| SLVT share after routing | at most 32% | tile 20.7%, gather 5.7%, top 6.2% | `checks/targets.py`, 2e66a0f (partitions), 1c1e5a9 (top) |
-| Scan shift through every chain of the final netlists | all bits | tile and gather 800 bits each (4 chains), top 4,800 bits (24 chains through both partitions), 0 wrong | `checks/scan_shift LEVEL`, de01817 (tile), 2e66a0f (gather), 1c1e5a9 (top) |
+| Cells after routing | (estimate) | tile 13,537, gather 31,293, top 24,284 | `signoff run` and `checks/targets.py`, 2e66a0f (partitions, rebuilt alike at 6c789f8), 39d71c1 (top) |
+| SLVT share after routing | at most 32% | tile 20.7%, gather 5.7%, top 6.8% | `checks/targets.py`, 2e66a0f (partitions), 39d71c1 (top) |
+| Scan shift through every chain of the final netlists | all bits | tile and gather 800 bits each (4 chains), top 4,800 bits (24 chains through both partitions), 0 wrong | `checks/scan_shift LEVEL`, de01817 (tile), 2e66a0f (gather), both again at 6c789f8; 39d71c1 (top) |
 | Utilization at placement | tile 52%, gather 54% | 52.04%, 54.22% | trial placement, ef313f7 |
 | Top channels | at most 12 um | 11.664, 11.88 and 11.988 um | top floorplan script, 358768f |
 | Tile sign-off | `SIGNOFF PASS` | **PASS**, 27 checks: setup +58.5 ps SS, hold +6.9 ps FF, latency 273 ps, skew 32 ps, IR 0.79%, 25.76 mW | `signoff run signoff/gre_tile.toml`, de01817 |
 | Gather sign-off | `SIGNOFF PASS` | **PASS**, 27 checks: setup +70.6 ps SS, hold +5.3 ps FF, mean clock arrival 281 ps, skew 45 ps, IR 0.78% on VDD (limit 1%), 0 router violations, 21.60 mW | `signoff run signoff/gre_gather.toml --record`, 2e66a0f (runs/second_pass.rst) |
-| Top sign-off | `SIGNOFF PASS` | **PASS**, 29 checks: setup +27.2 ps SS, hold +19.3 ps FF (partition views), DRC and LVS pass, worst slew 0.3034 ns (limit 0.32), mean clock arrival 519 ps, port skew 28 ps (limit 62.5), IR 1.02% (limit 2%), 138.7 mW | `signoff run signoff/giau_gre.toml --record`, 1c1e5a9 (runs/fourth_pass.rst) |
-| Insertion and skew through the hierarchy, flat | at most 595 ps and 100 ps per domain | clk 634.5 ps and 118.6 ps at SS (fails; 121.2 ps skew at FF), set by four reset synchronizers; every other register within 515.9 to 594.4 ps; fab_clk 167.0 ps and 23.5 ps; DR11 missed in five attempts | `checks/flat_timing`, 1c1e5a9 |
-| Flat setup and hold, func and shift, SS and FF | at least 0 | setup +4.3 ps SS; hold +5.3 ps FF func and shift, +22.9 ps SS; all pass | same |
-| Global routing overflow, router violations | 0 before detailed routing; 0 | 0 overflow and 0 router violations at every level | runs/first_pass.rst (tile), runs/second_pass.rst (gather), runs/fourth_pass.rst (top, 1c1e5a9) |
-| `make signoff` from a clean checkout | every check passes | ran to the end at c511d71 (167 min): tile and gather PASS, top FAIL on `record` alone (cell area 2.1% off the recorded top), scan, four-state and targets PASS, flat timing FAIL (clock) | clean clone, empty HOME, `make -j3 signoff THREADS=4` (runs/fourth_pass.rst) |
+| Top sign-off | `SIGNOFF PASS` | **PASS**, 29 checks: setup +34.3 ps SS, hold +12.8 ps FF (partition views), DRC and LVS pass, worst slew 0.2951 ns (limit 0.32), mean clock arrival 515 ps, port skew 30 ps (limit 62.5), IR 0.99% (limit 2%), 138.6 mW | `signoff run signoff/giau_gre.toml --record`, 39d71c1 (runs/fifth_pass.rst) |
+| Insertion and skew through the hierarchy, flat | at most 595 ps and 100 ps per domain | **pass**: clk 592.0 ps and 73.6 ps at SS, 403.0 ps and 67.2 ps at FF; fab_clk 170.0 ps and 25.3 ps at SS; met at the sixth attempt (DR11), 3.0 ps under the insertion limit | `checks/flat_timing`, 39d71c1 (runs/fifth_pass.rst) |
+| Flat setup and hold, func and shift, SS and FF | at least 0 | setup +27.2 ps SS (-25.0 ps on the top of 8664955, before the scan inputs' feedthroughs went SLVT); hold +5.3 ps FF func and shift, +22.9 ps SS; all pass | same |
+| Global routing overflow, router violations | 0 before detailed routing; 0 | 0 overflow and 0 router violations at every level | runs/first_pass.rst (tile), runs/second_pass.rst (gather), runs/fifth_pass.rst (top, 8664955 and 39d71c1) |
+| `make signoff` from a clean checkout | every check passes | ran to the end at c511d71 (167 min): tile and gather PASS, top FAIL on `record` alone (cell area 2.1% off the recorded top), flat timing FAIL (clock). At 6c789f8 every level was rebuilt from an empty build folder on a new machine (tile and gather PASS, as recorded; the top's tree stage byte for byte as on the earlier machine), but the top's later stages were restarted for two script changes; no uninterrupted run at the final commit | clean clone, empty HOME, `make -j3 signoff THREADS=4` (runs/fourth_pass.rst); repository build folder (runs/fifth_pass.rst) |
 | Second-revision pin band (trial, current die) | routable | 0 overflow; west line 80% of the band's tracks (M4 95%), east line 50% | runs/giau_gre_eco_trial.rst, de01817 |
 
 SRAM timing rests on the kit's typical-only fakeram views with a 10% derate
@@ -57,7 +60,9 @@ Closed: specification, interface, design review table, protocol models
 (`make model`), reference model, RTL of every unit, the self-checking
 testbench, constraints by mode, synthesis, floorplan, power grid, scan swap
 and stitching, placement, clock trees, routing, the routed-repair stage,
-fill and GDS at every level, and the sign-off of all three levels (`SIGNOFF PASS` each).
+fill and GDS at every level, the sign-off of all three levels (`SIGNOFF PASS` each),
+and flat timing across the levels with the clock balance through the hierarchy
+(review case DR11).
 
 **RTL freeze** is declared on the RTL of commit 60c25f5, unchanged through
 this pass: the routed runs called for no RTL change (every miss below is
@@ -67,29 +72,25 @@ tile 98.064 x 91.26 um, gather 94.824 x 125.55 um.
 
 Open:
 
-- Flat timing across the levels (`checks/flat_timing`) fails on the clock:
-  on the top of 1c1e5a9, clk insertion 634.5 ps (limit 595) and skew
-  118.6 ps (limit 100) at SS, 121.2 ps of skew at FF, so the balance of the
-  specification's clocking section (review case DR11) is not met after five
-  attempts (runs/second_pass.rst, runs/third_pass.rst, runs/fourth_pass.rst).
-  The fifth balances the top's clock branches against the routed
-  partitions on the global-route estimate, which brought every register but
-  four within 515.9 to 594.4 ps. The four are the reset synchronizers of
-  clk, placed by the reset ports at the west edge and clocked through one
-  129 um stage of the tree, for which no nearer tree net exists. Two
-  trials that placed them by the tree (a region, or a move before the tree)
-  changed the whole tree and were stopped at global route. Flat setup and
-  hold pass in both modes.
-- `make signoff` from a clean checkout ran to the end once, at c511d71
-  (167 min), and failed: the tile and the gather were rebuilt and signed off,
-  but the top's tree stage mirrored one cell more than the recorded run
-  (`optimize_mirroring`, from the same placement and thread count), its
-  routing and hold repair diverged, and sign-off's `record` check failed on
-  its cell area (2.1% off); flat timing failed on the clock as above. The
-  top's tree stage repeats byte for byte in two folders of equal path
-  length but not across folders, so some step orders objects by address;
-  it was not found, and the top is not yet rebuilt exactly from a clean
-  checkout (runs/fourth_pass.rst).
+- `make signoff` has not yet run uninterrupted from a clean checkout at
+  the final commit. At c511d71 it ran to the end and failed (the top's tree
+  stage depended on the session's folder, and flat timing missed the
+  clock). The tree stage now leaves out the mirroring pass, whose result
+  depended on the folder and the environment, and came out byte for byte
+  on two machines and in three folders; the clock balance printed the
+  same figures at 4 and 11 threads from two results folders. This pass
+  rebuilt every level from an empty build folder, but restarted the top's
+  routing stage and then its routed-repair and finishing stages after two
+  script changes (runs/fifth_pass.rst). The partitions' routed-repair
+  stage was not run again after it gained a hook folder that they leave
+  empty.
+- The clock balance through the hierarchy (DR11) is met with 3.0 ps to
+  spare under the 595 ps insertion limit (tiles 1 and 3); its last passes
+  move a few clock gates back and forth by 5 to 10 ps, so another tree
+  stage could land on either side of the limit.
+- The global router put 42 um of a clock net (tile 1's pin buffer, before
+  the balance moved it) on M2 and M3, though the routing stage gives clock
+  nets M4 and up; the cause was not looked into.
 - The routed-repair stage mends only what threshold swaps can (setup, hold
   and slew): it adds no cell and reroutes no net, since detailed routing on
   a routed database rerouted every net in this flow.
@@ -104,7 +105,7 @@ Open:
   are never allocated. The RTL keeps the 256 slots of the specification; the
   bench reaches slots 0 to 85 twice and fails on a first-touch clear broken
   for slot 80 or for slots 64 and up.
-- The pending rows are in `signoff/pending`; each has its figure.
+- `signoff/pending` holds no row: no sign-off check and no own check fails.
 
 ## Using the repository
 
