@@ -171,7 +171,8 @@ again for them, and their databases are those of the rebuild above.
 ``signoff run -j 14 signoff/giau_gre.toml --record`` read SIGNOFF PASS with
 29 checks (lock compared): setup +34.3 ps (SS), hold +12.8 ps (FF), worst
 slew 0.2951 ns (limit 0.32), mean clock arrival 515.0 ps, skew 66.1 ps,
-port skew 30.1 ps, IR drop 0.99% (VSS), 138.55 mW, 24,284 placed cells
+port skew 30.1 ps, IR drop 0.95% on VDD and 0.99% on VSS (limit 2%),
+138.55 mW, 24,284 placed cells
 (3,870.3 um2), 259,196 um of wire, 0 router and 0 DRC violations, LVS
 clean. ``checks/targets.py`` passed (SLVT 1,640 of 24,284 top cells,
 6.8%), ``checks/scan_shift`` shifted 800, 800 and 4,800 bits through the
