@@ -211,6 +211,27 @@ pin buffers the balance hung on new nets (tile 1 on the delay chain ahead
 of the register tree). The global-route estimate read the latest branch
 at 595.8 ps and flat timing the latest register at 592.0 ps.
 
+The top from a clean checkout
+-----------------------------
+
+A clean clone of 3efa8c4 in another folder, with an empty environment
+(``env -i``, only PATH, PDK_ROOT and PYTHON_EXE set) and an empty HOME, was
+given the tile's and the gather's results and the top's synthesized
+netlist of this pass, and ran ``make final-giau_gre`` (the top's stages at
+11 threads, beside the CI run). Its floorplan, grid, placement and tree
+stage databases came out byte for byte as those above (MD5 of
+``5_cts.odb`` ``8f13b0ba70ce03c2666109ae36ae5e58``). Its routing stage
+printed the same log as that of 8664955, figure for figure, up to global
+route (``FLW-0073``, setup -18.6 ps, hold +25.0 ps), and wrote the same
+route guides and, read back as DEF, the same global-routed design; the
+binary ``6_1_grt.odb`` files differ in something that neither holds.
+The detailed route, the routed repair (the same 73 swaps) and the finishing
+stage followed with the same logs; the routed database read back as DEF,
+the final netlist and the final DEF came out byte for byte as those of this
+pass, and the final SPEF differs only in its date line. The binary
+databases and the GDS differ byte for byte; the GDS was not compared by
+content. The top's sign-off and own checks were not run on this copy.
+
 Left open
 ---------
 

@@ -81,9 +81,12 @@ Open:
   same figures at 4 and 11 threads from two results folders. This pass
   rebuilt every level from an empty build folder, but restarted the top's
   routing stage and then its routed-repair and finishing stages after two
-  script changes (runs/fifth_pass.rst). The partitions' routed-repair
-  stage was not run again after it gained a hook folder that they leave
-  empty.
+  script changes (runs/fifth_pass.rst). A clean clone of 3efa8c4 in
+  another folder, with an empty environment and HOME, then rebuilt the top
+  from floorplan to GDS on this pass's partitions and synthesized netlist:
+  the same logs, the same final netlist and DEF. The partitions'
+  routed-repair stage was not run again after it gained a hook folder that
+  they leave empty.
 - The clock balance through the hierarchy (DR11) is met with 3.0 ps to
   spare under the 595 ps insertion limit (tiles 1 and 3); its last passes
   move a few clock gates back and forth by 5 to 10 ps, so another tree
