@@ -188,6 +188,11 @@ module giau_gre_tb;
     .bready  (bready)
   );
 
+  // Command words that the port had accepted when rst_n last fell
+  int unsigned accepted_at_rst_n = 0;
+  always @(negedge rst_n)
+    accepted_at_rst_n = u_command.accepted;
+
   gre_cmd_port u_command (
     .fab_clk   (fab_clk),
     .fab_rst_n (fab_rst_n),
@@ -280,7 +285,7 @@ module giau_gre_tb;
     end
   end
 
-  // Watchdog, about three times the longest run
+  // Watchdog, about one and a half times the longest run
   initial begin
     real limit_ns;
     string name;
@@ -1525,21 +1530,32 @@ module giau_gre_tb;
       logic [63:0] data;
       logic [31:0] value;
       realtime arrival;
+      int unsigned first_word;
+      int unsigned taken_before;
       note($sformatf("reset_clk: rst_n with responses waiting, %0.1f to %0.1f ns after a fab_clk edge", 0.2 * phase,
                      0.2 * phase + 0.2));
       u_command.hold_ready_low = 1;
+      first_word = u_command.accepted;
       for (int k = 0; k < 8; k++)
         tags.push_back(send_read(REG_ID));
       wait_clk(200);
       @(posedge fab_clk);
       #(0.2 * phase + random_ns(0.2));
       pulse_reset(1, 0, reset_ns);
+      // Reads that the port took before the reset are cleared with it, in
+      // whichever FIFO or register their responses wait: none may be answered
+      taken_before = accepted_at_rst_n - first_word;
+      note($sformatf("reset_clk: %0d of the 8 reads taken before the reset", taken_before));
       u_command.hold_ready_low = 0;
       wait_clk(150);
       foreach (tags[k]) begin
         expects.delete(tags[k]);
-        if (u_command.take(tags[k], data, arrival) && (data[63:60] != OP_READ || data[31:0] != ID_VALUE))
-          fail($sformatf("reset_clk: response %h for tag %0d after the reset", data, tags[k]));
+        if (u_command.take(tags[k], data, arrival)) begin
+          if (k < taken_before)
+            fail($sformatf("reset_clk: response %h for tag %0d, whose read was taken before the reset", data, tags[k]));
+          else if (data[63:60] != OP_READ || data[31:0] != ID_VALUE)
+            fail($sformatf("reset_clk: response %h for tag %0d after the reset", data, tags[k]));
+        end
         if (u_command.take(tags[k], data, arrival))
           fail($sformatf("reset_clk: second response for tag %0d", tags[k]));
       end
@@ -1561,6 +1577,19 @@ module giau_gre_tb;
       tag = send_job(0, 2);
     endtask
 
+    // Whether the next rising clk edge comes within lo to hi ns
+    function automatic bit clk_rise_within(input real lo, input real hi);
+      realtime next_rise;
+      next_rise = clk ? clk_edge_time + period_ns : clk_edge_time + period_ns / 2.0;
+      return next_rise - $realtime >= lo && next_rise - $realtime <= hi;
+    endfunction
+
+    // Let the memory's write responses through after a delay
+    task automatic release_b_after(input real delay_ns);
+      #(delay_ns);
+      u_memory.b_valid_pct = 100;
+    endtask
+
     task automatic test_reset_fab();
       int degrees [$];
       logic [7:0] tag, cut_tag, running_tag;
@@ -1569,6 +1598,7 @@ module giau_gre_tb;
       realtime arrival, release_time, b_time;
       bit found;
       string outcome;
+      int saved_latency_min, saved_latency_max;
 
       // fab_rst_n alone in mid-traffic; the job goes on
       note("reset_fab: fab_rst_n in mid-traffic");
@@ -1652,6 +1682,80 @@ module giau_gre_tb;
           note($sformatf("reset_fab: fab_rst_n %0d fab_clk cycles after the last B, completion %s", k, outcome));
         check_idle_registers();
       end
+
+      // Two fab_rst_n pulses, the second starting just before the third fab_clk edge after the first one's
+      // release, the edge at which the read halves would restart. The first is released just after a fab_clk
+      // edge that a clk edge follows within 0.1 to 0.6 ns, so that the write half of the response FIFO restarts
+      // a clk cycle before that edge and runs alone for it. The job's last B is let through at 0.4 ns steps
+      // from 4.4 ns before to 3.6 ns after the first release, so that its completion is pushed in each cycle
+      // around the gap (a B is seen three to four clk edges after it is let through). A completion that would
+      // have reached the port before the second release is pushed
+      // during a reset, or between them and cleared by the second, so it must never arrive.
+      note("reset_fab: two fab_rst_n pulses in a row around the completion push");
+      saved_latency_min = u_memory.latency_min;
+      saved_latency_max = u_memory.latency_max;
+      u_memory.b_latency_min = 1;
+      u_memory.b_latency_max = 1;
+      u_memory.latency_min = 4;
+      u_memory.latency_max = 12;
+      for (int k = 0; k <= 20; k++) begin
+        real lead_ns;
+        realtime first_release, second_release;
+        lead_ns = 4.4 - 0.4 * k;
+        u_memory.b_valid_pct = 0;
+        short_job(tag, 32'h1000 * (k + 16));
+        while (u_memory.responses.size() == 0)
+          @(posedge clk);
+        wait_clk(40);
+        if (u_scoreboard.results.exists(tag))
+          fail($sformatf("reset_fab: tag %0d finished with its B held", tag));
+        shift_clock_phase();
+        while (fab_stretch_ns > 0.0)
+          @(posedge fab_clk);
+        do
+          @(posedge fab_clk);
+        while (!clk_rise_within(0.1, 0.6));
+        #(0.03);
+        fab_rst_n = 0;
+        fork
+          release_b_after(30.0 - lead_ns);
+        join_none
+        // 30 ns are 18 fab_clk and 24 clk periods: the release keeps the alignment
+        #(30.0);
+        fab_rst_n = 1;
+        first_release = $realtime;
+        @(posedge fab_clk);
+        @(posedge fab_clk);
+        #(fab_period_ns - 0.15);
+        clear_of_edges();
+        fab_rst_n = 0;
+        #(reset_ns);
+        clear_of_edges();
+        fab_rst_n = 1;
+        second_release = $realtime;
+        while (!u_scoreboard.results.exists(tag))
+          @(posedge clk);
+        b_time = u_scoreboard.last_b_time;
+        wait_response(tag, 300.0, data, arrival, found);
+        if (found && b_time + completion_latency < second_release)
+          fail($sformatf("reset_fab: completion of tag %0d (last B at %0t) taken at %0t after fab_rst_n released at %0t and %0t",
+                         tag, b_time, arrival, first_release, second_release));
+        if (found)
+          u_scoreboard.check_response(data, arrival);
+        else
+          u_scoreboard.results.delete(tag);
+        job_tags.delete(tag);
+        jobs_finished++;
+        last_job_tag = tag;
+        last_job_status = 0;
+        note($sformatf("reset_fab: last B %0.2f ns from the first release, second pulse %0.2f ns after it, completion %s",
+                       b_time - first_release, second_release - reset_ns - first_release, found ? "taken" : "discarded"));
+        check_idle_registers();
+      end
+      u_memory.latency_min = saved_latency_min;
+      u_memory.latency_max = saved_latency_max;
+      u_memory.b_latency_min = 1;
+      u_memory.b_latency_max = 6;
 
       // Empty command FIFO, then a command in the first cycle after
       note("reset_fab: reset with nothing queued");
