@@ -218,12 +218,17 @@ own-checks:
 check-floorplan-selftest:
 	$(PYTHON) checks/check_floorplan.py --self-test
 
+# Reset handshake changes of the crossing FIFO that no port can see
+.PHONY: check-fifo-proof
+check-fifo-proof:
+	checks/fifo_reset_equiv
+
 # Continuous integration
 # Every step runs, so that one landing shows all its failures. Mutants wait
 # for a passing bench, and the early sign-off of the placed tile also fails
 # on unconstrained endpoints and constraints that match nothing.
 CI_STEPS := gpl-gre_tile synth-gre_gather synth-giau_gre early-gre_tile early-gre_gather \
-  early-giau_gre check-floorplan check-floorplan-selftest
+  early-giau_gre check-floorplan check-floorplan-selftest check-fifo-proof
 
 .PHONY: ci
 ci:
