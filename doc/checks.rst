@@ -34,6 +34,10 @@ Run them from the root of the checkout. Scratch files go to
      - SLVT share at most 32% at every level, the south-edge AXI4 pin order,
        and the clock-path slew where an SDC limits it
      - Each level's database or DEF, and ``flow/pins/pin_order.tcl``
+   * - ``checks/fifo_reset_equiv``
+     - Reset handshake changes of the crossing FIFO that are claimed
+       invisible at its ports, proved so
+     - ``rtl/top/gre_cdc_fifo.sv`` and the reset synchronizer
    * - ``checks/selftest``
      - Each script gives the expected verdict on its test inputs
      - ``tests/cases/checks_*``
@@ -174,6 +178,39 @@ The pin-order file is evaluated in ``tclsh`` with flow commands ignored, so
 it must keep setting ``axi_fields`` and ``south_thirds(REVISION)``. The pin
 check does not look at layers or spacing.
 
+Reset handshake of the crossing FIFO
+------------------------------------
+
+``checks/fifo_reset_equiv`` proves that a change to the reset handshake of
+``gre_cdc_fifo`` cannot be seen at the FIFO's ports. It writes a changed copy
+of the module, places it beside the original behind the top's four reset
+synchronizers, and runs ``sby`` (``abc pdr``, an unbounded proof) with the
+ports that the design uses compared after the power-up reset: ``wr_blocked``,
+the full flag while not blocked, ``rd_valid``, and ``rd_data`` while valid.
+CI runs it (``make check-fifo-proof``, about two minutes).
+
+The proof rests on these assumptions, which the specification guarantees:
+
+* Both resets are asserted at power-up.
+* Each reset stays asserted for at least 16 ``fab_clk`` cycles.
+* The clocks run at 800 and 600 MHz in any phase, so one or two ``clk``
+  edges fall between two ``fab_clk`` edges and no edges coincide.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Expected result
+   * - The read half's cleared flag held at 1, so that it restarts as soon
+       as its own hold ends
+     - Equivalent
+   * - The read stop flag inverted after the write side's synchronizer
+     - Counterexample: with a second reset that starts before the read half
+       restarts, the write half misses its clear and a word is read out again
+
+The script runs both and fails unless each gives its expected result.
+``--change NAME`` asks for the equivalence of one change only.
+
 Test inputs
 -----------
 
@@ -204,6 +241,9 @@ fails if any verdict differs from the expected one.
      - FAIL on a register without a clock edge
    * - ``checks_flat_skew.v``, the gather flop behind 16 buffers
      - FAIL on skew and hold
+   * - ``checks/fifo_reset_equiv --change rd_stop_sync_inverted``, the
+       FIFO with a visible change, proved as if it were equivalent
+     - FAIL with a counterexample
    * - ``checks_clock_slew_met.sdc`` and ``checks_clock_slew.sdc``, limits of
        200 ps and 5 ps on the skewed case
      - PASS, FAIL
