@@ -223,6 +223,11 @@ check-floorplan-selftest:
 check-fifo-proof:
 	checks/fifo_reset_equiv
 
+# Tile bypass without its valid terms, proved invisible (about 25 minutes, outside CI)
+.PHONY: check-tile-bypass-proof
+check-tile-bypass-proof:
+	checks/tile_bypass_proof
+
 # Continuous integration
 # Every step runs, so that one landing shows all its failures. Mutants wait
 # for a passing bench, and the early sign-off of the placed tile also fails

@@ -38,6 +38,9 @@ Run them from the root of the checkout. Scratch files go to
      - Reset handshake changes of the crossing FIFO that are claimed
        invisible at its ports, proved so
      - ``rtl/top/gre_cdc_fifo.sv`` and the reset synchronizer
+   * - ``checks/tile_bypass_proof``
+     - The tile's bypass condition needs no valid terms, proved so
+     - The tile's RTL
    * - ``checks/selftest``
      - Each script gives the expected verdict on its test inputs
      - ``tests/cases/checks_*``
@@ -210,6 +213,50 @@ The proof rests on these assumptions, which the specification guarantees:
 
 The script runs both and fails unless each gives its expected result.
 ``--change NAME`` asks for the equivalence of one change only.
+
+Tile bypass without its valid terms
+-----------------------------------
+
+``checks/tile_bypass_proof`` proves that the tile's bypass condition gives
+the same results without its first two terms (``s4_valid & ~s4_evict``).
+Without them, a command in s2 takes the bypass whenever s4 still holds the
+slot and bank of its word, even if s4 is empty or holds an eviction. The
+proof has two parts, both unbounded (``abc pdr``), and runs in about 25
+minutes (``make check-tile-bypass-proof``, outside CI).
+
+* The lemma, on the original tile: when such a match occurs for a command
+  that is not a first touch, the bank word it reads equals the sum register,
+  and that bank is not written in that cycle. The bank model stores only the
+  word of one free slot and returns a free value for every other read.
+* The pair, the original and the changed tile from one power-up state, with
+  every bank read returning one shared free value and the lemma assumed:
+  eviction results and bank writes (enable, slot and data) agree in every
+  cycle.
+
+The proofs assume what the units that drive a tile guarantee:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Assumption
+     - Where the design guarantees it
+   * - Reset in the first cycle
+     - Power-up
+   * - No two commands for one bank in consecutive cycles
+     - The beat scheduler's ``bank_busy``, and the router's assertion at the
+       tile port
+   * - No command for a bank three cycles after a feature beat for it
+     - The scheduler's ``feature_three``, and the same router assertion
+   * - A command that is not a first touch follows a feature beat for its
+       word since its last eviction and since reset
+     - The lookup's first-touch bits, cleared only when a slot is allocated
+       after its eviction
+
+The last assumption and the agreement of the scheduler's structure flag with
+the tag table's bit are argued from the RTL, not proved. Covers show that the
+matches occur for feature beats, evictions and commands reaching s3. Two runs
+must fail, and do: the lemma without the three-cycle rule, and the pair
+without the lemma (a first touch right after reset).
 
 Test inputs
 -----------
