@@ -228,6 +228,11 @@ check-fifo-proof:
 check-tile-bypass-proof:
 	checks/tile_bypass_proof
 
+# Index queue enable and slot count of the gather, proved (about 20 minutes, outside CI)
+.PHONY: check-gather-proofs
+check-gather-proofs:
+	checks/gather_proofs
+
 # Continuous integration
 # Every step runs, so that one landing shows all its failures. Mutants wait
 # for a passing bench, and the early sign-off of the placed tile also fails

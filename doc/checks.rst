@@ -41,6 +41,10 @@ Run them from the root of the checkout. Scratch files go to
    * - ``checks/tile_bypass_proof``
      - The tile's bypass condition needs no valid terms, proved so
      - The tile's RTL
+   * - ``checks/gather_proofs``
+     - The index queue's SRAM enable can be tied to 1, and the invariants
+       behind the bound on slots held at once
+     - The gather's RTL
    * - ``checks/selftest``
      - Each script gives the expected verdict on its test inputs
      - ``tests/cases/checks_*``
@@ -257,6 +261,48 @@ the tag table's bit are argued from the RTL, not proved. Covers show that the
 matches occur for feature beats, evictions and commands reaching s3. Two runs
 must fail, and do: the lemma without the three-cycle rule, and the pair
 without the lemma (a first touch right after reset).
+
+Index queue enable and slot count
+---------------------------------
+
+``checks/gather_proofs`` (``make check-gather-proofs``, about 20 minutes,
+outside CI) holds two proofs on units of the gather.
+
+The first shows that the index queue's SRAM may be enabled in every cycle
+without a visible change. It runs the real index fetch and read issue with
+the original queue and a copy whose macro enable is tied to 1, and proves by
+induction (``smtbmc`` with Z3) that both macros hold the same word in every
+valid entry, and that both outputs show the held entry while the read issue
+holds it. The read issue samples the index only when it takes an edge, which
+needs the entry loaded. A separate induction proves that the fetch's count
+of beats in flight equals the number of entries requested and not yet
+written. A copy whose enable follows writes only must fail, and does.
+
+The second bounds the destination slots held at once. It runs the real slot
+manager, read issue and slot table for one free slot number, and proves 20
+invariants, among them that every held slot is named by a queued record, the
+current record, the edge register, a taken read ID, a decrement stage, the
+retire register or the evictor, and that its slot table count equals its
+edges not yet issued plus its reads in flight. On the real evictor, at most
+two slots lie between the retire handshake and their release. Without the
+evictor's release rule the bounded run must fail, and does.
+
+The proofs assume what the neighbouring units guarantee:
+
+* Reset in the first cycle. Every control flop has a synchronous reset.
+* The lookup writes a beat only into an entry that a taken burst named and
+  that has not been written since, one row end for each taken feature ID,
+  and the slot read back at a decrement is the one written into that ID's
+  tag.
+* The walker takes only an offered slot, pushes a record only with room in
+  the 16-entry record queue, and starts a job or resynchronizes only with
+  that queue empty and the index fetch idle.
+
+The step from the invariants to the slot bound is argued, not proved: each
+place names one slot, so at most 16 + 1 + 1 + 64 + 1 + 1 + 1 + 2 = 87 slots
+are held at once. The slot on offer is the lowest free one two cycles
+earlier, less at most the slot then on offer, so offering slot k needs k - 1
+slots held, and no slot above 88 is ever taken.
 
 Test inputs
 -----------
