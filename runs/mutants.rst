@@ -13,8 +13,11 @@ modules and 20 more in control logic, and runs the eleven bench runs on each.
    * - First bench, commit ``c4077c7``
      - 23 of 30 (76.7%), fail
      - 14 of 20 (70%), pass
-   * - Stronger bench, this record's commit
+   * - Stronger bench, d45b88a
      - 27 of 30 (90%), pass
+     - 16 of 20 (80%), pass
+   * - Bench with the reset sweeps, 13bbb8c
+     - 28 of 30 (93.3%), pass
      - 16 of 20 (80%), pass
 
 The first run did not start at all: with no mutant on, ``test=reset_clk``
@@ -30,36 +33,47 @@ structure beats (``rready`` may not stay low behind structure beats alone),
 and the walker's job end and the read issue's ID take (hangs and throughput).
 The sustained run now fails below 90%.
 
-Survivors that remain, and why no port shows them:
+Survivors after the bench of d45b88a, and what became of them. The earlier
+analysis had judged all seven unobservable by reading. One of those
+arguments was wrong, so each was checked again, by simulation or by a
+proof:
 
 .. list-table::
    :header-rows: 1
 
    * - Mutant
-     - Why it survives
-   * - ``gre_sync`` bit 3 of the response FIFO's synchronized flags
-     - It is the read side's stop flag. The read half has stopped at its
-       first ``fab_clk`` edge before the cleared pointer arrives
-   * - ``rd_cleared`` stuck at 1
-     - It matters only if the read half's reset ends before it sees the write
-       half stop, about 3 ``fab_clk`` cycles, far inside the 16-cycle minimum
+     - Outcome
+   * - ``gre_sync`` bit 3 of the response FIFO's write-side synchronizer
+       inverted (the read half's stop flag)
+     - Observable, now caught by ``reset_fab``. The earlier argument held
+       only for a reset that starts from a running FIFO. The formal check
+       ``checks/fifo_reset_equiv`` found a counterexample: if a second reset
+       starts before the read half has restarted from the first, the write
+       half never sees the read half stop, skips its clear, and a word pushed
+       between the resets is read out after the second one
+   * - ``rd_cleared`` of the response FIFO stuck at 1
+     - Proved invisible at the FIFO's ports with resets of at least 16
+       ``fab_clk`` cycles (``checks/fifo_reset_equiv``)
    * - First-touch clear of slot 106
-     - Slots are taken lowest free first, and no more than about 87 can be
-       held at once: 16 queued destination records and the one being
-       issued, 64 feature reads, the two decrement stages, the retire
-       register and the slot being evicted. Holding W or AW off does not
-       raise this, because the retire register then stalls the slot table
-       and the read IDs stay taken. Slot 106 is therefore never allocated,
-       and no bench can show the mutant
+     - Slot 106 is never taken. The invariants that name a place for every
+       held slot are proved (``checks/gather_proofs``), and the step to the
+       bound of 87 held slots is argued from them
    * - ``units_idle`` and ``slots_idle`` terms
-     - The dropped terms are implied by the remaining ones
+     - Argued by reading: the dropped terms are implied by the remaining
+       ones. A formal attempt on the gather's idle logic did not finish in
+       this pass
    * - Index queue read enable stuck at 1
-     - Idle reads return the entry the consumer already holds
-   * - Tile bypass from an eviction
-     - A feature beat two cycles after an eviction of its word cannot occur
-       (protocol models)
+     - Proved invisible: both macros hold the same words and show the held
+       entry whenever the read issue samples it (``checks/gather_proofs``)
+   * - Tile bypass from an eviction or an empty s4
+     - Proved invisible (``checks/tile_bypass_proof``): the word that the
+       original reads in that case equals the sum register that the bypass
+       gives. It rests on the scheduler's bank spacing, which the router
+       asserts in every bench run
 
-The analysis of these survivors was done by reading the RTL, not by proof.
+Each proof lists its assumptions in the own checks document (Reset handshake
+of the crossing FIFO, Tile bypass without its valid terms, Index queue enable
+and slot count).
 
 Later bench changes
 -------------------
@@ -93,3 +107,29 @@ A finding from these runs: since at most about 87 slots can be held, slots
 slot table words) are never used. The RTL keeps the 256 slots of the
 specification; the point is listed in the README.
 
+
+Two resets in a row (13bbb8c)
+-----------------------------
+
+``reset_fab`` now ends with 21 jobs whose last B is held by the memory
+model. For each, ``fab_rst_n`` is asserted just after a ``fab_clk`` edge
+that a ``clk`` edge follows within 0.1 to 0.6 ns, held for 30 ns (18
+``fab_clk`` and 24 ``clk`` periods, so the release keeps that alignment),
+and asserted again 0.15 ns before the third ``fab_clk`` edge after the
+release, the edge at which the read halves would restart. The write half of
+the response FIFO restarts about a ``clk`` cycle earlier. The B is let
+through at 0.4 ns steps around the first release, so the completion is
+pushed in each cycle around that gap. A completion whose undisturbed arrival
+falls before the second release must never reach the port. ``reset_clk``
+also fails a response for a read that the port had taken before ``rst_n``.
+
+On scratch copies of the RTL (outside the repository), the response FIFO
+with the inverted stop flag failed ``reset_fab`` at seeds 1 to 7 (24 errors
+each, the completion of three sweep points taken after the second release),
+and the RTL as written passed all eleven runs at seed 1 and ``reset_fab`` at
+seeds 1 to 7. ``reset_fab`` now takes 32 us of simulated time, against the
+watchdog's 50 us.
+
+``signoff run signoff/giau_gre.toml --only bench,mutants,coverage`` on this
+bench: 28 of 30 and 16 of 20, bench 15 of 15 items, coverage 3 of 3 items,
+sustained throughput 91.1%.

@@ -51,3 +51,6 @@ giau_gre,pass5-reach,6_eco,25.6,0,12.8,,0,,8664955
 giau_gre,pass5-reach,signoff,31.0,0,12.8,0,0,3870.3,8664955
 giau_gre,pass5-feedthrough,6_eco,39.7,0,12.8,,0,,39d71c1
 giau_gre,pass5-feedthrough,signoff,34.3,0,12.8,0,0,3870.3,39d71c1
+gre_tile,clean-211591a,signoff,58.5,0,6.9,0,0,1703.9,211591a
+gre_gather,clean-211591a,signoff,70.6,0,5.3,0,0,4748.9,211591a
+giau_gre,clean-211591a,signoff,34.3,0,12.8,0,0,3870.3,211591a

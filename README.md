@@ -21,10 +21,14 @@ through the hierarchy: clk reaches every register of all levels within
 figures come from the run and commit named in each row; the top's are
 those of 39d71c1, the partitions' were rebuilt at 6c789f8 on an empty build
 folder and came out as recorded at de01817 (tile) and 2e66a0f (gather).
-runs/ holds the records: runs/first_pass.rst for the tile,
-runs/second_pass.rst for the gather, runs/fifth_pass.rst for the top of
-39d71c1, runs/fourth_pass.rst and runs/third_pass.rst for the earlier tops
-and the first complete `make signoff`. RTL freeze is declared below.
+`make signoff` from a clean checkout of 211591a, uninterrupted, rebuilt all
+three levels byte for byte as recorded and passed every check
+(runs/sixth_pass.rst). runs/ holds the records: runs/first_pass.rst for the
+tile, runs/second_pass.rst for the gather, runs/fifth_pass.rst for the top
+of 39d71c1, runs/sixth_pass.rst for the clean run, runs/fourth_pass.rst and
+runs/third_pass.rst for the earlier tops and the first complete
+`make signoff`, runs/mutants.rst for the mutant runs and the proofs of the
+survivors. RTL freeze is declared below.
 
 ## Targets and results
 
@@ -34,7 +38,7 @@ and the first complete `make signoff`. RTL freeze is declared below.
 | Shared-bus throughput (no target) | ceiling 91.8% | 88.54% | same |
 | Bench runs on RTL and on the routed netlists (gatesim) | all pass | 11 of 11 on RTL; gate-level runs (gatesim) pass at every level | same for the top; 332e103 and the clean run of c511d71 for the partitions |
 | Coverage, lines and branches | 90% | passed (3 of 3 items) | same |
-| Mutants, all and control draws | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 | `signoff --only mutants`, d45b88a, see runs/mutants.rst |
+| Mutants, all and control draws | 26 of 30, 14 of 20 | 28 of 30, 16 of 20; of the six survivors, three are proved invisible at the ports, one is never reached (proved invariants, argued bound), two are argued by reading | `signoff run --only bench,mutants,coverage`, bench of 13bbb8c, see runs/mutants.rst |
 | Cells at first synthesis | about 126,000 (tile 24,000, gather 19,000, top 11,000) | 94,303 (tile 13,368, gather 27,212, top 13,619) | `make synth-*`, 6e039f1 |
 | Cells after routing | (estimate) | tile 13,537, gather 31,293, top 24,284 | `signoff run` and `checks/targets.py`, 2e66a0f (partitions, rebuilt alike at 6c789f8), 39d71c1 (top) |
 | SLVT share after routing | at most 32% | tile 20.7%, gather 5.7%, top 6.8% | `checks/targets.py`, 2e66a0f (partitions), 39d71c1 (top) |
@@ -61,8 +65,9 @@ Closed: specification, interface, design review table, protocol models
 testbench, constraints by mode, synthesis, floorplan, power grid, scan swap
 and stitching, placement, clock trees, routing, the routed-repair stage,
 fill and GDS at every level, the sign-off of all three levels (`SIGNOFF PASS` each),
-and flat timing across the levels with the clock balance through the hierarchy
-(review case DR11).
+flat timing across the levels with the clock balance through the hierarchy
+(review case DR11), and `make signoff` run uninterrupted from a clean
+checkout (runs/sixth_pass.rst).
 
 **RTL freeze** is declared on the RTL of commit 60c25f5, unchanged through
 this pass: the routed runs called for no RTL change (every miss below is
@@ -72,43 +77,35 @@ tile 98.064 x 91.26 um, gather 94.824 x 125.55 um.
 
 Open:
 
-- `make signoff` has not yet run uninterrupted from a clean checkout at
-  the final commit. At c511d71 it ran to the end and failed (the top's tree
-  stage depended on the session's folder, and flat timing missed the
-  clock). The tree stage now leaves out the mirroring pass, whose result
-  depended on the folder and the environment, and came out byte for byte
-  on two machines and in three folders; the clock balance printed the
-  same figures at 4 and 11 threads from two results folders. This pass
-  rebuilt every level from an empty build folder, but restarted the top's
-  routing stage and then its routed-repair and finishing stages after two
-  script changes (runs/fifth_pass.rst). A clean clone of 3efa8c4 in
-  another folder, with an empty environment and HOME, then rebuilt the top
-  from floorplan to GDS on this pass's partitions and synthesized netlist:
-  the same logs, the same final netlist and DEF. The partitions'
-  routed-repair stage was not run again after it gained a hook folder that
-  they leave empty.
 - The clock balance through the hierarchy (DR11) is met with 3.0 ps to
   spare under the 595 ps insertion limit (tiles 1 and 3); its last passes
   move a few clock gates back and forth by 5 to 10 ps, so another tree
   stage could land on either side of the limit.
-- The global router put 42 um of a clock net (tile 1's pin buffer, before
-  the balance moved it) on M2 and M3, though the routing stage gives clock
-  nets M4 and up; the cause was not looked into.
 - The routed-repair stage mends only what threshold swaps can (setup, hold
   and slew): it adds no cell and reroutes no net, since detailed routing on
   a routed database rerouted every net in this flow.
 - The second revision's ECO script is not written; its pin-band trial on
   the current die routes without overflow but loads the west line to 80%.
-- Known weaknesses of the bench: the mutant survivors in runs/mutants.rst
-  are argued unobservable by reading, not by proof, and the random clock
-  phases and reset offsets of the reset tests caught none of the
-  synchronizer survivors.
-- A finding of the bench runs: no more than about 87 destination slots can
-  be held at once (runs/mutants.rst), so slots 87 to 255 of the slot manager
-  are never allocated. The RTL keeps the 256 slots of the specification; the
-  bench reaches slots 0 to 85 twice and fails on a first-touch clear broken
-  for slot 80 or for slots 64 and up.
+- Mutant survivors (runs/mutants.rst): two, the dropped terms of the
+  gather's `units_idle` and `slots_idle`, are argued unobservable by reading
+  only. The slot bound behind the slot-106 survivor is argued from proved
+  invariants. The proofs of the others rest on assumptions about the
+  neighbouring units (doc/checks.rst), some of them argued from the RTL.
+  The reset sweeps of the bench found one survivor observable only with
+  help from a formal counterexample.
+- A finding of the bench runs and the proofs: no more than 87 destination
+  slots can be held at once, so no slot above 88 is ever allocated
+  (invariants proved, the bound argued from them, doc/checks.rst). The RTL
+  keeps the 256 slots of the specification; the bench reaches slots 0 to 85
+  twice and fails on a first-touch clear broken for slot 80 or for slots 64
+  and up.
 - `signoff/pending` holds no row: no sign-off check and no own check fails.
+
+Noted and left as it is: global routing puts leaf clock nets on M2 and M3,
+since OpenROAD limits only clock nets that drive no register to the clock
+layers (M4 to M7). In the routed top, 68% of the leaf nets' clock wire lies
+on M2 and M3, against 7% of the other clock nets' (runs/sixth_pass.rst).
+Sign-off and flat timing read these wires from the extracted parasitics.
 
 ## Using the repository
 
@@ -118,8 +115,9 @@ The test command is
 
 which runs `signoff run --only lock,design,bench` at every level, mutants and
 coverage on the top, the tile through global placement, `signoff run --early`
-at every level and the floorplan check with its failing case. `.ci/run`
-installs what it needs and calls it.
+at every level, the floorplan check with its failing case and the proof of
+the crossing FIFO's reset handshake. `.ci/run` installs what it needs and
+calls it.
 
 | Target | What it does |
 |---|---|
@@ -129,6 +127,9 @@ installs what it needs and calls it.
 | `make signoff` | rebuilds every level and runs `signoff` and the own checks; with `-j3` each level's sign-off starts once its GDS is written |
 | `make signoff-LEVEL` | one level's build and `signoff run` |
 | `make check-selftest` | shows every own check failing on its bad input |
+| `make check-fifo-proof` | the crossing FIFO's reset handshake proofs (about 2 minutes, in CI) |
+| `make check-tile-bypass-proof` | the tile bypass proof (about 25 minutes) |
+| `make check-gather-proofs` | the index queue and slot count proofs (about 20 minutes) |
 
 Stages rerun when the content of their inputs changes. `build/` may be a link
 to a scratch disk. The physical stages run at a pinned thread count per level
@@ -141,7 +142,7 @@ sets synthesis, benches and `signoff run`.
 The project needs the installed `signoff` command (the project's sign-off;
 only `SIGNOFF PASS` is signed off), OpenROAD-flow-scripts with the ASAP7
 platform, OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog,
-KLayout and Python 3. `make model` needs Debian's `rumur`. The model's unit
+KLayout, SymbiYosys with ABC, Z3 and Yices (the proofs) and Python 3. `make model` needs Debian's `rumur`. The model's unit
 tests run with plain `python3`, since pytest is not on the machine.
 
 ## Documents
