@@ -266,6 +266,10 @@ ci:
 # sign-off runs while the top is built.
 .PHONY: signoff $(foreach level,$(LEVELS),signoff-$(level))
 $(foreach level,$(LEVELS),$(eval signoff-$(level): final-$(level)))
+
+# The top's run reads each partition's own report (its levels check and the
+# partitions' power), and a run empties its folder first, so the top waits
+signoff-giau_gre: signoff-gre_tile signoff-gre_gather
 $(foreach level,$(LEVELS),signoff-$(level)):
 	$(SIGNOFF) run -j $(THREADS) signoff/$(@:signoff-%=%).toml
 
