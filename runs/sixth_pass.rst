@@ -115,3 +115,35 @@ assumptions.
    * - ``checks/gather_proofs``
      - PASS: index queue 71 s and 329 s, slot invariants 334 s and 255 s
        (``smtbmc`` with Z3), the two bad inputs fail
+
+At the final commits
+--------------------
+
+The bench, the proofs and the records came after 211591a; none of them is
+an input of the physical stages. In the same folder, ``make -j3 signoff
+THREADS=4`` at dd8a936 found every stage current and ran only the three
+sign-off runs and the own checks. The tile and the gather passed, and the
+top failed two items:
+
+::
+
+    FAIL  levels       0 of 2 items passed
+            fail gre_tile: no run of its own has judged this GDS
+            fail gre_gather: no run of its own has judged this GDS
+    FAIL  record       17 of 18 items passed
+            fail power_mw: 14.031, recorded as 138.55 (within 2.77)
+
+The top's run reads each partition's own report, for its levels check and
+for each copy's power, and every run empties its folder first. With the
+layouts current, make started the three runs together, so the top read the
+partitions' folders while they were being rewritten. In the first run the
+top's GDS came an hour after the partitions' runs, so the race did not show.
+The top's sign-off now waits for the partitions' (3ef308c). The same folder
+then gave, at 3ef308c, in 42 minutes (21:52:43 to 22:34:59) and with exit
+status 0: ``SIGNOFF PASS`` at all three levels, ``record`` 17 of 17, 17 of 17
+and 18 of 18 (the top's power 138.55 mW again), and scan shift, four-state
+reset, flat timing and targets PASS.
+
+CI (``.ci/run`` from a clean clone with an empty HOME) failed at dd8a936 on
+the FIFO proof alone, whose script passed sby a relative path; with the path
+made absolute (58486e8) it passed in 816 s.

@@ -51,7 +51,7 @@ survivors. RTL freeze is declared below.
 | Insertion and skew through the hierarchy, flat | at most 595 ps and 100 ps per domain | **pass**: clk 592.0 ps and 73.6 ps at SS, 403.0 ps and 67.2 ps at FF; fab_clk 170.0 ps and 25.3 ps at SS; met at the sixth attempt (DR11), 3.0 ps under the insertion limit | `checks/flat_timing`, 39d71c1 (runs/fifth_pass.rst) |
 | Flat setup and hold, func and shift, SS and FF | at least 0 | setup +27.2 ps SS (-25.0 ps on the top of 8664955, before the scan inputs' feedthroughs went SLVT); hold +5.3 ps FF func and shift, +22.9 ps SS; all pass | same |
 | Global routing overflow, router violations | 0 before detailed routing; 0 | 0 overflow and 0 router violations at every level | runs/first_pass.rst (tile), runs/second_pass.rst (gather), runs/fifth_pass.rst (top, 8664955 and 39d71c1) |
-| `make signoff` from a clean checkout | every check passes | ran to the end at c511d71 (167 min): tile and gather PASS, top FAIL on `record` alone (cell area 2.1% off the recorded top), flat timing FAIL (clock). At 6c789f8 every level was rebuilt from an empty build folder on a new machine (tile and gather PASS, as recorded; the top's tree stage byte for byte as on the earlier machine), but the top's later stages were restarted for two script changes; no uninterrupted run at the final commit | clean clone, empty HOME, `make -j3 signoff THREADS=4` (runs/fourth_pass.rst); repository build folder (runs/fifth_pass.rst) |
+| `make signoff` from a clean checkout | every check passes | passed uninterrupted at 211591a (2 h 57 min, exit 0): every level `SIGNOFF PASS` with `record`, every own check PASS, the three levels' final DEF byte for byte as recorded. At 3ef308c, after the fix of a race between the top's and the partitions' sign-off runs, the same folder's `make signoff` found every stage current and passed again in 42 min: all three levels `SIGNOFF PASS` (`record` 17, 17 and 18 of 18) and every own check PASS | clean clone, `env -i`, empty HOME, `make -j3 signoff THREADS=4` (runs/sixth_pass.rst) |
 | Second-revision pin band (trial, current die) | routable | 0 overflow; west line 80% of the band's tracks (M4 95%), east line 50% | runs/giau_gre_eco_trial.rst, de01817 |
 
 SRAM timing rests on the kit's typical-only fakeram views with a 10% derate
