@@ -17,14 +17,11 @@ Everything else, partitions, macros, the clock tree and every other pin, is
 the base's.
 
 The base revision passes sign-off at every level. The second revision (run
-eco9, runs/ninth_pass.rst) now
-meets timing at sign-off (setup +29.7 ps at SS, hold +1.2 ps at FF, every
-port budget met) and keeps the base's clock arrival within 0.1 ps (flat
-insertion 587.9 ps against 587.8 ps), but its routing still leaves
-violations, so it has not been signed off and the block as a whole is not
-signed off. Its clock latencies are therefore not final: another routing of
-its ECO could still move them. The README holds the state of every level and the open
-items.
+eco14, runs/tenth_pass.rst) passes its own sign-off run
+(``signoff/giau_gre_eco.toml``): timing at both corners with every port
+budget met, routing with no violation, DRC and LVS, and the clock arrival of
+the base within 0.1 ps, since its ECO changes no clock cell and no clock wire.
+The README holds the state of every level and the items still open.
 
 Revisions
 ---------
@@ -106,7 +103,14 @@ either their timing models or their netlists and parasitics, the latter with
 ``read_spef -path u_tile0`` and so on.
 
 The base revision's folder holds 772 MB, from ``make handoff`` on the top of
-5f043a2 (1 min 50 s at two threads):
+5f043a2 (1 min 50 s at two threads). The second revision's folder holds
+795 MB, from ``make handoff-eco`` on run eco14 (2 min at two threads): its
+top files are the sizes below within 5% (database 141.1 MB, GDS 132.7 MB,
+SPEF 46.7 MB each, netlist 2.7 MB, LEF 139 kB, Liberty 658 to 659 kB, pin
+table 65 kB). Its partition folders are the base's byte for byte (database,
+GDS, netlist, abstract and timing models), except the SPEF files, which the
+hand-off extracts again for each revision and which differ from the base's
+only in their ``*DATE`` line.
 
 .. list-table::
    :header-rows: 1

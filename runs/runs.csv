@@ -85,3 +85,6 @@ giau_gre_eco,eco8,eco round 0,25.8,0,1.2,0,2,,9712576
 giau_gre_eco,eco9,eco,27.9,0,1.2,0,14,,27f7730
 giau_gre_eco,eco10,eco route round 0,,,,0,28,,a59887a
 giau_gre_eco,eco11,eco,27.7,0,1.2,0,8,,44a5def
+giau_gre_eco,eco12,eco route round 0 (stopped DRT-1231),,,,0,5660,,942e747
+giau_gre_eco,eco13,eco route round 1 (stopped in round 2),,,,0,4,,942e747
+giau_gre_eco,eco14,eco (rounds 0-1 of 942e747 then resumed),26.3,0,1.1,0,0,,fc5a09f

@@ -15,6 +15,23 @@ giau_gre,setup_slack_ns,0.06645
 giau_gre,synth_cells,13619
 giau_gre,timed_endpoints,28180
 giau_gre,wire_length_um,260035
+giau_gre_eco,bench_cycles,17984
+giau_gre_eco,bench_shared_bus_throughput_pct,88.54
+giau_gre_eco,bench_throughput_pct,91.1
+giau_gre_eco,cell_area_um2,3876.56
+giau_gre_eco,core_area_um2,66220.3
+giau_gre_eco,die_area_um2,67001.7
+giau_gre_eco,eco_cells_added_moved_pct,6.81465
+giau_gre_eco,excepted_endpoints,15835
+giau_gre_eco,exceptions,16
+giau_gre_eco,hold_slack_ns,0.00114
+giau_gre_eco,max_delays_ns,11.25
+giau_gre_eco,period_ns,1.25
+giau_gre_eco,power_mw,138.665
+giau_gre_eco,setup_slack_ns,0.028765
+giau_gre_eco,synth_cells,13619
+giau_gre_eco,timed_endpoints,28180
+giau_gre_eco,wire_length_um,314698
 gre_gather,bench_cycles,17984
 gre_gather,bench_shared_bus_throughput_pct,88.54
 gre_gather,bench_throughput_pct,91.1

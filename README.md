@@ -25,16 +25,20 @@ from a clean checkout of 0d0a56f, with an empty build folder and an empty
 HOME, rebuilt all three layouts byte for byte as recorded and passed at every
 level with every own check (runs/eighth_pass.rst). The figures below come
 from those layouts (top of 5f043a2, partitions of 2e66a0f, the same files).
-The second revision, made by an ECO script on the routed top, now meets
-every timing bar and passes every own check, but its routing still leaves
-violations, so it is not signed off (runs/ninth_pass.rst). Each level of
-the base also passed `signoff run --release` (runs/ninth_pass.rst).
+The second revision, made by an ECO script on the routed top (`make eco`),
+reads `SIGNOFF PASS` in its own sign-off run (run eco14 of fc5a09f,
+runs/tenth_pass.rst): timing at both corners with every port budget met,
+no routing violation, DRC and LVS clean, no clock cell or clock wire
+changed. Each level of the base also passed `signoff run --release`
+(runs/ninth_pass.rst). Release 1.0 is not declared: `make signoff` has not
+yet been run from a clean checkout of the release commit (see Open).
 runs/ holds the records: runs/first_pass.rst for
 the tile, runs/second_pass.rst for the gather, runs/fifth_pass.rst and
 runs/seventh_pass.rst for the tops, runs/eighth_pass.rst for the clean run of
 0d0a56f, the second clock attempt and the second revision's first runs,
 runs/ninth_pass.rst for the release runs of the base and the second
-revision's routing, runs/sixth_pass.rst
+revision's routing, runs/tenth_pass.rst for the routing that closed the
+second revision, runs/sixth_pass.rst
 for the clean run of 211591a, runs/giau_gre_cell_growth.rst for the top's cell growth,
 runs/mutants.rst for the mutant runs and the proofs of the survivors. RTL
 freeze is declared below.
@@ -64,10 +68,12 @@ freeze is declared below.
 | Global routing overflow, router violations | 0 before detailed routing; 0 | 0 overflow and 0 router violations at every level | runs/first_pass.rst (tile), runs/second_pass.rst (gather), runs/seventh_pass.rst (top) |
 | `make signoff` from a clean checkout | every check passes | **passed** at 0d0a56f: all three layouts byte for byte as recorded (6_final.def MD5 of each level), `SIGNOFF PASS` at every level with `record` passing, scan shift, four-state reset, flat timing and layout targets PASS, 08:29 to 10:53. The base's flow and constraints are unchanged since; later commits add the second revision's checks and targets, with which `make signoff` also builds and signs off the second revision, which does not pass yet | `env -i`, empty HOME, `make -j3 signoff THREADS=4` from a fresh clone (runs/eighth_pass.rst) |
 | Base release runs | `signoff run --release` passes at every level | **PASS** at every level: tile 29 checks, gather 29, top 30, `record` included | `signoff run signoff/LEVEL.toml --release` on the recorded base layouts, checkout of 8122c2d (runs/ninth_pass.rst) |
-| Second revision (ECO on the routed top): timing | setup and hold met at SS and FF; W outputs against 625 ps, R and B inputs against 650 ps | **met**: `electrical` 13 of 13 at sign-off (setup +29.7 ps, hold +1.2 ps); script's extraction: setup +27.9 ps SS, hold +1.2 ps FF, W outputs +149.7 ps, R and B +69.1 ps setup and +20.5 ps hold FF, AR and AW +209.3 ps | run eco9: `flow/eco/revision.tcl` of 27f7730 with its defaults at 11 threads on the routed top of 5f043a2, `signoff run signoff/giau_gre_eco.toml` (runs/ninth_pass.rst) |
-| Second revision: limits of the ECO | clock tree frozen; at most 12% of the top's cells added or moved | `frozen` PASS; `checks/clock_wires.tcl` PASS (806 clock nets, 37,654 shapes as in the base); 875 cells added, 746 moved, 50 resized, 55 removed (sign-off's count 6.81% of the top's 23,787 placed cells; the script's 5.81% of 27,877 instances); 5,802 nets rerouted, 18,027 kept shape for shape; partitions untouched | same |
-| Second revision: proof and own checks | equivalent to the RTL and the base's synthesis; own checks pass | `equiv` and `rtl` PASS; scan shift (24 chains), four-state reset, flat timing (clk 587.9 ps, skew 60.6 ps at SS; hold +1.2 ps FF) and targets (698 AXI4 pins in the second revision's order) PASS | `make own-checks-eco` on eco9 |
-| Second revision: routing | 0 router violations; DRC and LVS pass | **not met**: 14 violations in the router's report, 60 in sign-off's routing check, 3 LVS shorts, 8 DRC errors (M4.S.2), near x = 155 um, y = 12 to 21 um, and x = 105 um, y = 2 to 9 um; so `SIGNOFF` is not passed and no hand-off views of the second revision are built | same |
+| Second revision (ECO on the routed top): sign-off | `SIGNOFF PASS` | **PASS**, 30 checks (`record` written): setup +28.8 ps SS, hold +1.1 ps FF; router violations 0, DRC 0, LVS clean; IR 1.20%; 138.66 mW; mean clk arrival 521.3 ps SS, port skew 26.7 ps | `signoff run signoff/giau_gre_eco.toml --record` on run eco14 (fc5a09f), 23:10 to 23:44 (runs/tenth_pass.rst) |
+| Second revision: timing | setup and hold met at SS and FF; W outputs against 625 ps, R and B inputs against 650 ps | **met**: `electrical` 13 of 13, `slack` 42 of 42 at sign-off (setup +28.8 ps SS, +294.3 ps FF; hold +8.6 ps SS, +1.1 ps FF; shift setup +714.6 ps SS); script's extraction: W outputs +149.4 ps, R and B +55.5 ps setup SS and +20.4 ps hold FF, AR and AW +209.5 ps | same |
+| Second revision: limits of the ECO | clock tree frozen; at most 12% of the top's cells added or moved | `frozen` PASS; `checks/clock_wires.tcl` PASS (806 clock nets, 37,654 shapes and 6,729 clock pins as in the base); 875 cells added, 746 moved, 50 resized, 55 removed (sign-off's count 6.81% of the top's 23,787 placed cells; the script's 5.81% of 27,877 instances); 5,812 nets rerouted, 18,017 kept shape for shape; partitions untouched (GDS, database, netlist, abstract and Liberty byte for byte the base's) | same |
+| Second revision: proof and own checks | equivalent to the RTL and the base's synthesis; own checks pass | `equiv` and `rtl` PASS; own checks: see runs/tenth_pass.rst | `make own-checks-eco` on eco14 |
+| Second revision: routing | 0 router violations; DRC and LVS pass | **met**: 0 in the router's report and 0 in a fresh check of the whole database after the script's fourth round; sign-off `routing` 6 of 6, `drc` 3 of 3, `lvs` 7 of 7 | same (runs/tenth_pass.rst) |
+| Hand-off views of both revisions | database, GDS, LEF, Liberty SS/TT/FF, netlist, SPEF per corner, SDC per mode and corner, pin table | built: base 772 MB (top of 5f043a2), second revision 795 MB (eco14) | `make handoff` (doc/integration.rst) |
 
 SRAM timing rests on the kit's typical-only fakeram views with a 10% derate
 at the top and the views' own corners in the partitions, so every timing
@@ -86,7 +92,9 @@ through the hierarchy (review cases DR11, B1), the hand-off views of the
 base revision (`make handoff`), the corrected cell estimates, and `make
 signoff` from a clean checkout of 0d0a56f, which rebuilt every layout byte
 for byte and passed every check, and `signoff run --release` at every level
-of the base. The own checks, `make handoff` and `make
+of the base, the second revision by ECO (`make eco`, `SIGNOFF PASS` on run
+eco14 with no routing violation, DRC or LVS error) and the hand-off views of
+both revisions (`make handoff`). The own checks, `make handoff` and `make
 signoff` take the second revision too (`--revision eco`, `make
 own-checks-eco`, `make signoff-giau_gre_eco`).
 
@@ -98,22 +106,18 @@ tile 98.064 x 91.26 um, gather 94.824 x 125.55 um.
 
 Open:
 
-- The second revision is not signed off, so the design as a whole is not
-  signed off and release 1.0 is not declared. The ECO script (`make eco`)
-  now meets timing (sign-off's `electrical` passes at both corners, W
-  outputs +149.7 ps against the 625 ps budget), keeps every clock wire and
-  the clock insertion (587.9 ps), and passes `equiv`, `rtl`, `frozen` and
-  every own check (run eco9, runs/ninth_pass.rst). Its routing leaves 14
-  violations in the router's report and 60 in sign-off's routing check,
-  with 3 LVS shorts, where the changed nets meet held wires east of the
-  write queue's SRAM and at the west end of the middle third. The router
-  holds the unchanged nets as special wiring and does not check new wires
-  against it by every rule; holding them as regular nets with fixed wires
-  is the next step, not yet tried. The script at 44a5def repeats eco9 at
-  the pinned 11 threads and finishes its first round, with 8 router
-  violations and the same timing (run eco11, sign-off not run). The second
-  revision's hand-off views are not built, since no passing revision
-  exists.
+- Release 1.0 is not declared. Both revisions pass sign-off on their
+  recorded layouts (base at every level, `--release` included; second
+  revision run eco14), but `make signoff` has not been run from a clean
+  checkout of the release commit since the second revision's script
+  changed, and the second revision's `signoff run --release` is recorded
+  in runs/tenth_pass.rst only if it was run. The clean run takes about five
+  hours (three for the base, about two for the second revision) and did not
+  fit in this pass.
+- eco14 was resumed from its own saved first two rounds after the script
+  changed (runs/tenth_pass.rst). Run eco15 repeats the script of fc5a09f
+  from the start, to show that a whole run ends where eco14 ended; its
+  result is recorded in runs/tenth_pass.rst.
 - Flat clk insertion is 587.8 ps against the specification's 595 ps, and
   the aim of 580 ps is not met. Two attempts at the cause failed on
   extraction: a double-width trunk (600.4 ps) and a buffer at the clk port
@@ -130,8 +134,8 @@ Open:
   buffer and a port buffer: both are on the list for area and power
   recovery after release (runs/giau_gre_cell_growth.rst).
 - The routed-repair stage of the base mends only what threshold swaps can;
-  the ECO script's held-net routing is the way to add cells there, not yet
-  used.
+  the ECO script's held-net routing (fixed wiring from the second round)
+  is the way to add cells there, not yet used.
 - Mutant survivors (runs/mutants.rst): two, the dropped terms of the
   gather's `units_idle` and `slots_idle`, are argued unobservable by reading
   only. The slot bound behind the slot-106 survivor is argued from proved
@@ -145,11 +149,7 @@ Open:
   keeps the 256 slots of the specification; the bench reaches slots 0 to 85
   twice and fails on a first-touch clear broken for slot 80 or for slots 64
   and up.
-- `signoff/pending` holds three rows, all for the second revision: its
-  routing violations and the LVS shorts and DRC errors they make (run
-  eco9). `signoff run signoff/giau_gre_eco.toml` on eco9 read `SIGNOFF
-  FAIL` with 25 checks passed; it fails `record` as well, since no passing
-  run exists to record.
+- `signoff/pending` is empty: no sign-off item is open on either revision.
 
 Noted and left as it is: global routing puts leaf clock nets on M2 and M3,
 since OpenROAD limits only clock nets that drive no register to the clock
