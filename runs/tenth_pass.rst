@@ -35,9 +35,9 @@ In the held sessions, the seven new nets whose violations against clock wires
 lie in that box kept their wires as regular nets, so the checker had them in
 sight. So the router's checker does not report a new wire's
 spacing to a held special signal net at all, though it does report shorts
-and spacing to the VDD and VSS special nets. The router avoided the held
-wires mostly through its routing costs, and what it missed only a fresh
-check sees. On the whole die, two runs of ``drt::check_drc`` on GCell grids
+and spacing to the VDD and VSS special nets. The router still kept clear of
+most held wires (a fresh check finds dozens of violations, not thousands),
+and what it missed only a fresh check sees. On the whole die, two runs of ``drt::check_drc`` on GCell grids
 of 1.9 and 2.4 um (a bare run also reports false markers at its tiles'
 edges; the markers that both grids find are kept) gave 58 markers on eco11's
 first round, against 8 in the router's report; sign-off's routing check had
@@ -48,7 +48,8 @@ Fixed wiring
 
 A regular net whose wire has the type FIXED stays a net with pins and
 wires, and the router neither reroutes it (a net with wires is routed only
-when freed) nor rips it up (``canRipup`` refuses a fixed net). The type is
+when freed) nor rips it up (the router's ``canRipup`` refuses a fixed net, as its
+source reads; every fixed round below counted 0 held wires changed). The type is
 the one that each path of the wire's encoding carries, which ``dbNet
 setWireType`` does not change, so the route step writes the nets out as DEF,
 changes ``+ ROUTED`` to ``+ FIXED`` in the NETS section and reads them back
@@ -203,3 +204,21 @@ in about 2 minutes. Its partition folders equal the base's byte for byte
 SPEF files of each partition, which the hand-off extracts again and which
 differ from the base's only in their ``*DATE`` line (``diff`` shows that one
 line).
+
+Own checks on the second revision (eco14)
+-----------------------------------------
+
+``make own-checks-eco THREADS=4`` after the sign-off run, all PASS:
+
+* scan shift: 109,249 cells, 14,933 scan flops in 24 chains; 200 bits
+  shifted through each chain, 4,800 bits compared, 0 wrong.
+* four-state reset simulation (``checks/xprop --stage final --revision
+  eco``): PASS.
+* flat timing with the second revision's SDC: ``func`` setup +30.4 ps at SS,
+  hold +8.6 ps at SS and +1.1 ps at FF; clk over 14,563 registers 527.4 to
+  587.9 ps at SS (skew 60.5 ps) and 348.9 to 401.4 ps at FF (skew 52.5 ps);
+  fab_clk 170.6 ps, skew 24.4 ps at SS; ``shift`` with scan_en free: 0 of
+  14,933 scan flops without a clock, setup +714.6 ps at SS, hold +1.1 ps at
+  FF.
+* targets: SLVT share tile 20.7%, gather 5.7%, top 6.9% (limit 32%); 698 AXI4
+  pins on the south edge in the second revision's order, 0 out of place.

@@ -71,7 +71,7 @@ freeze is declared below.
 | Second revision (ECO on the routed top): sign-off | `SIGNOFF PASS` | **PASS**, 30 checks (`record` written): setup +28.8 ps SS, hold +1.1 ps FF; router violations 0, DRC 0, LVS clean; IR 1.20%; 138.66 mW; mean clk arrival 521.3 ps SS, port skew 26.7 ps | `signoff run signoff/giau_gre_eco.toml --record` on run eco14 (fc5a09f), 23:10 to 23:44 (runs/tenth_pass.rst) |
 | Second revision: timing | setup and hold met at SS and FF; W outputs against 625 ps, R and B inputs against 650 ps | **met**: `electrical` 13 of 13, `slack` 42 of 42 at sign-off (setup +28.8 ps SS, +294.3 ps FF; hold +8.6 ps SS, +1.1 ps FF; shift setup +714.6 ps SS); script's extraction: W outputs +149.4 ps, R and B +55.5 ps setup SS and +20.4 ps hold FF, AR and AW +209.5 ps | same |
 | Second revision: limits of the ECO | clock tree frozen; at most 12% of the top's cells added or moved | `frozen` PASS; `checks/clock_wires.tcl` PASS (806 clock nets, 37,654 shapes and 6,729 clock pins as in the base); 875 cells added, 746 moved, 50 resized, 55 removed (sign-off's count 6.81% of the top's 23,787 placed cells; the script's 5.81% of 27,877 instances); 5,812 nets rerouted, 18,017 kept shape for shape; partitions untouched (GDS, database, netlist, abstract and Liberty byte for byte the base's) | same |
-| Second revision: proof and own checks | equivalent to the RTL and the base's synthesis; own checks pass | `equiv` and `rtl` PASS; own checks: see runs/tenth_pass.rst | `make own-checks-eco` on eco14 |
+| Second revision: proof and own checks | equivalent to the RTL and the base's synthesis; own checks pass | `equiv` and `rtl` PASS; scan shift (24 chains, 4,800 bits, 0 wrong), four-state reset, flat timing (clk 587.9 ps, skew 60.5 ps at SS; setup +30.4 ps SS, hold +1.1 ps FF; 0 of 14,933 scan flops unclocked in shift) and targets (698 AXI4 pins in the second revision's order, SLVT 6.9% at the top) PASS | `make own-checks-eco` on eco14 (runs/tenth_pass.rst) |
 | Second revision: routing | 0 router violations; DRC and LVS pass | **met**: 0 in the router's report and 0 in a fresh check of the whole database after the script's fourth round; sign-off `routing` 6 of 6, `drc` 3 of 3, `lvs` 7 of 7 | same (runs/tenth_pass.rst) |
 | Hand-off views of both revisions | database, GDS, LEF, Liberty SS/TT/FF, netlist, SPEF per corner, SDC per mode and corner, pin table | built: base 772 MB (top of 5f043a2), second revision 795 MB (eco14) | `make handoff` (doc/integration.rst) |
 
