@@ -222,3 +222,16 @@ Own checks on the second revision (eco14)
   FF.
 * targets: SLVT share tile 20.7%, gather 5.7%, top 6.9% (limit 32%); 698 AXI4
   pins on the south edge in the second revision's order, 0 out of place.
+
+Release run of the second revision (eco14)
+------------------------------------------
+
+``signoff run signoff/giau_gre_eco.toml --release --out
+build/signoff/giau_gre_eco_release -j 4`` on the same files, after the
+recorded run and alongside the own checks, from 23:45 to 00:16::
+
+   PASS  record       19 of 19 items passed
+   SIGNOFF PASS giau_gre_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+(``faults`` has no ``[[fault]]`` listed, ``rebuilt`` no committed view, and the
+kit has no antenna rules.)

@@ -66,7 +66,8 @@ freeze is declared below.
 | Insertion and skew through the hierarchy, flat | at most 595 ps and 100 ps per domain | **pass**: clk 587.8 ps and 60.9 ps at SS, 401.4 ps and 52.9 ps at FF; fab_clk 170.6 ps and 24.4 ps at SS. The aim of at most 580 ps is not reached: two attempts at the cause failed on extraction (a double-width trunk, 551 ps at global route and 600.4 ps extracted; a buffer at the clk port, 580.3 ps at global route and 614.5 ps extracted), and a third was not made | `checks/flat_timing`, 5f043a2 and the clean run of 0d0a56f (runs/seventh_pass.rst, runs/eighth_pass.rst) |
 | Flat setup and hold, func and shift, SS and FF | at least 0 | setup +58.5 ps SS; hold +1.3 ps FF and +11.2 ps SS in both modes; 0 of 14,933 scan flops without a clock in shift; all pass | same |
 | Global routing overflow, router violations | 0 before detailed routing; 0 | 0 overflow and 0 router violations at every level | runs/first_pass.rst (tile), runs/second_pass.rst (gather), runs/seventh_pass.rst (top) |
-| `make signoff` from a clean checkout | every check passes | **passed** at 0d0a56f: all three layouts byte for byte as recorded (6_final.def MD5 of each level), `SIGNOFF PASS` at every level with `record` passing, scan shift, four-state reset, flat timing and layout targets PASS, 08:29 to 10:53. The base's flow and constraints are unchanged since; later commits add the second revision's checks and targets, with which `make signoff` also builds and signs off the second revision, which does not pass yet | `env -i`, empty HOME, `make -j3 signoff THREADS=4` from a fresh clone (runs/eighth_pass.rst) |
+| `make signoff` from a clean checkout | every check passes | **passed** at 0d0a56f: all three layouts byte for byte as recorded (6_final.def MD5 of each level), `SIGNOFF PASS` at every level with `record` passing, scan shift, four-state reset, flat timing and layout targets PASS, 08:29 to 10:53. The base's flow and constraints are unchanged since; later commits add the second revision (`make eco`), which `make signoff` builds and signs off after the base; that whole run has not been made from a clean checkout since (see Open) | `env -i`, empty HOME, `make -j3 signoff THREADS=4` from a fresh clone (runs/eighth_pass.rst) |
+| Second revision release run | `signoff run --release` passes | **PASS**, 31 checks, `record` 19 of 19 | `signoff run signoff/giau_gre_eco.toml --release` on run eco14, fc5a09f (runs/tenth_pass.rst) |
 | Base release runs | `signoff run --release` passes at every level | **PASS** at every level: tile 29 checks, gather 29, top 30, `record` included | `signoff run signoff/LEVEL.toml --release` on the recorded base layouts, checkout of 8122c2d (runs/ninth_pass.rst) |
 | Second revision (ECO on the routed top): sign-off | `SIGNOFF PASS` | **PASS**, 30 checks (`record` written): setup +28.8 ps SS, hold +1.1 ps FF; router violations 0, DRC 0, LVS clean; IR 1.20%; 138.66 mW; mean clk arrival 521.3 ps SS, port skew 26.7 ps | `signoff run signoff/giau_gre_eco.toml --record` on run eco14 (fc5a09f), 23:10 to 23:44 (runs/tenth_pass.rst) |
 | Second revision: timing | setup and hold met at SS and FF; W outputs against 625 ps, R and B inputs against 650 ps | **met**: `electrical` 13 of 13, `slack` 42 of 42 at sign-off (setup +28.8 ps SS, +294.3 ps FF; hold +8.6 ps SS, +1.1 ps FF; shift setup +714.6 ps SS); script's extraction: W outputs +149.4 ps, R and B +55.5 ps setup SS and +20.4 ps hold FF, AR and AW +209.5 ps | same |
@@ -106,14 +107,13 @@ tile 98.064 x 91.26 um, gather 94.824 x 125.55 um.
 
 Open:
 
-- Release 1.0 is not declared. Both revisions pass sign-off on their
-  recorded layouts (base at every level, `--release` included; second
-  revision run eco14), but `make signoff` has not been run from a clean
-  checkout of the release commit since the second revision's script
-  changed, and the second revision's `signoff run --release` is recorded
-  in runs/tenth_pass.rst only if it was run. The clean run takes about five
-  hours (three for the base, about two for the second revision) and did not
-  fit in this pass.
+- Release 1.0 is not declared. Both revisions pass `signoff run --release`
+  on their recorded layouts (base at every level at 8122c2d; second
+  revision on run eco14 at fc5a09f, 31 checks, `record` included), but
+  `make signoff` has not been run from a clean checkout since the second
+  revision's script changed. That run takes about five hours (three for
+  the base, about two for the second revision) and did not fit in this
+  pass; it is the last step before release 1.0.
 - eco14 was resumed from its own saved first two rounds after the script
   changed (runs/tenth_pass.rst). Run eco15 repeats the script of fc5a09f
   from the start, to show that a whole run ends where eco14 ended; its
@@ -122,8 +122,8 @@ Open:
   the aim of 580 ps is not met. Two attempts at the cause failed on
   extraction: a double-width trunk (600.4 ps) and a buffer at the clk port
   (614.5 ps, skew 117 ps), both judged sound by the global-route estimate.
-  The third attempt that the closure asks for was not made in the eighth
-  or the ninth pass: it needs the partitions rebuilt (clock pins placed
+  The third attempt that the closure asks for was not made in the eighth,
+  ninth or tenth pass: it needs the partitions rebuilt (clock pins placed
   toward the top's tree, or a shorter tree inside them), and then the
   second revision made again on the new base, which did not fit beside the
   second revision's routing work (runs/eighth_pass.rst,
