@@ -29,8 +29,8 @@ The second revision, made by an ECO script on the routed top (`make eco`),
 reads `SIGNOFF PASS` in its own sign-off run (run eco14 of fc5a09f,
 runs/tenth_pass.rst): timing at both corners with every port budget met,
 no routing violation, DRC and LVS clean, no clock cell or clock wire
-changed. Each level of the base also passed `signoff run --release`
-(runs/ninth_pass.rst). Release 1.0 is not declared: `make signoff` has not
+changed. Each level of the base and the second revision also passed
+`signoff run --release` (runs/ninth_pass.rst, runs/tenth_pass.rst). Release 1.0 is not declared: `make signoff` has not
 yet been run from a clean checkout of the release commit (see Open).
 runs/ holds the records: runs/first_pass.rst for
 the tile, runs/second_pass.rst for the gather, runs/fifth_pass.rst and
