@@ -83,6 +83,18 @@ The script of this pass (942e747):
 * The route step counts the held nets whose wires changed; in every fixed
   round so far the count was 0.
 
+fc5a09f changes the last of these and adds two things:
+
+* The nets near a violation that a fixed round left keep their wires as
+  routed (not fixed) wiring, which the router may rip up and route again
+  where its markers call for it, instead of losing their wires; a box names
+  its layer, and only wires on that layer and the routing layers next to it
+  count as near.
+* A stopped run can resume from a saved round (``REVISION_RESUME_ROUND``).
+* A violation between the same nets after two fixed rounds moves the cell of
+  those nets nearest it (any cell without a clock pin) by 1 um. eco14 and
+  eco15 never met that condition.
+
 Runs
 ----
 
@@ -99,7 +111,7 @@ Runs
      - 8,147
      - 5,660, then DRT-1231 (twice, with and without its own pin access)
      - none
-   * - eco13, 942e747 without the 1 um freeing
+   * - eco13, 942e747 before the 1 um freeing was added to it
      - 0, special
      - 8,147
      - 4,442, 1,882, 1,878, 544, 445, 328 ... 8 after 20 (as eco11)
@@ -112,12 +124,13 @@ Runs
    * -
      - 2, fixed
      - 6 (the nets of the four)
-     - 145, 62, 38, 31 ... 8 after 12
+     - 145, 62, 38, 31, 24, 24, 9, 9, 9, 8, 8 after 11
      - stopped: the six nets find no room where the four lie
    * - eco14, 942e747
      - 0 and 1
      - as eco13
-     - as eco13, iteration for iteration
+     - as eco13, iteration for iteration (4,442 ... 8; 519, 107, 46, 32,
+       32, 10, 6, 6, 5, 5, 5, 3, 3, 3, 3, 3, 10, 10, 4, 4)
      - 58, then 4
    * -
      - 2, fixed, every signal net with wire within 1 um of the four freed
