@@ -87,4 +87,5 @@ giau_gre_eco,eco10,eco route round 0,,,,0,28,,a59887a
 giau_gre_eco,eco11,eco,27.7,0,1.2,0,8,,44a5def
 giau_gre_eco,eco12,eco route round 0 (stopped DRT-1231),,,,0,5660,,942e747
 giau_gre_eco,eco13,eco route round 1 (stopped in round 2),,,,0,4,,942e747
-giau_gre_eco,eco14,eco (rounds 0-1 of 942e747 then resumed),26.3,0,1.1,0,0,,fc5a09f
+giau_gre_eco,eco14,eco (rounds 0-1 of 942e747 then resumed),26.3,0,1.1,0,0,,2b2f418
+giau_gre_eco,eco15,eco rounds 0-1 (byte for byte eco14; stopped after the cell shift),,,,0,4,,fc5a09f

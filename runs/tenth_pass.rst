@@ -83,7 +83,8 @@ The script of this pass (942e747):
 * The route step counts the held nets whose wires changed; in every fixed
   round so far the count was 0.
 
-fc5a09f changes the last of these and adds two things:
+fc5a09f changes the last of these and adds more (2b2f418 then takes the
+cell shift out again):
 
 * The nets near a violation that a fixed round left keep their wires as
   routed (not fixed) wiring, which the router may rip up and route again
@@ -91,9 +92,13 @@ fc5a09f changes the last of these and adds two things:
   its layer, and only wires on that layer and the routing layers next to it
   count as near.
 * A stopped run can resume from a saved round (``REVISION_RESUME_ROUND``).
-* A violation between the same nets after two fixed rounds moves the cell of
-  those nets nearest it (any cell without a clock pin) by 1 um. eco14 and
-  eco15 never met that condition.
+* A violation between the same nets after two fixed rounds was to move the
+  cell of those nets nearest it (any cell without a clock pin) by 1 um. As
+  written, it compared a fixed round with the round before it whatever that
+  round's wiring, so in eco15 it fired after round 1 (whose pairs VDD with
+  ``net4498`` and VDD with ``net3779`` the special first round had too),
+  removed the wires of ``hold3786`` and ``hold4505`` (legalized back to their
+  places) and left eco14's path. 2b2f418 takes it out; eco14 never had it.
 
 Runs
 ----
@@ -137,7 +142,8 @@ Runs
      - 583
      - 3,675, 733, 516, 333, 244, 230 ...
      - stopped; the same round at 4 threads (test dt) ended at 42 after 20
-   * - eco14 resumed, fc5a09f (from round 2, on eco14's saved rounds 0 and 1)
+   * - eco14 resumed, the script of 2b2f418 (from round 2, on eco14's saved
+       rounds 0 and 1)
      - 2, fixed; the 447 signal nets with wire within 1 um of the four, on
        their layer or the next, keep routed wiring that the router may rip up
      - 6
@@ -171,19 +177,24 @@ Whether the resumed run equals a whole run
 
 eco13 and eco14 ran the same script from the start and matched iteration for
 iteration through rounds 0 and 1. The resumed run took eco14's saved rounds 0
-and 1, which the script of fc5a09f routes as 942e747 did (the first two
-rounds' logic is unchanged; only the boxes written after round 1 carry their
-layer now), and ran the new logic from round 2. The cell shift of fc5a09f is
-not reached, since its condition (a violation between the same nets after two
-fixed rounds) did not arise. Run eco15, the script of fc5a09f from the start
-at 11 threads, checks this: see below.
+and 1 and ran the script that 2b2f418 commits (the file in eco14's worktree)
+from round 2 to the finish. Run eco15 ran fc5a09f from the start at 11
+threads: its ``revision_routed_0.odb`` and ``revision_routed_1.odb`` and its
+check reports of both rounds are byte for byte eco14's (MD5
+b6634e19563b0127b23692b67f8568ae and fc83a3d14217c5b0144e57603bb29573 for
+the databases), so a whole run reaches eco14's round 2 on the same inputs.
+eco15 then took the cell shift of fc5a09f (above) and was stopped. A whole
+run of 2b2f418 to the end was not made in this pass, so that ``make eco``
+ends on eco14's database rests on this argument and on the repeatability
+seen so far, not on a completed run.
 
 Sign-off of the second revision (eco14)
 ---------------------------------------
 
 eco14's files were copied into the main build folder
 (``build/giau_gre_eco/``), its stamp written by ``make
-build/giau_gre_eco/eco.stamp`` at fc5a09f, and ``signoff run
+build/giau_gre_eco/eco.stamp`` at fc5a09f (and again at 2b2f418, whose
+script is eco14's), and ``signoff run
 signoff/giau_gre_eco.toml --record -j 4`` ran from 23:10 to 23:44::
 
    PASS  frozen       4 of 4 items passed

@@ -26,7 +26,7 @@ HOME, rebuilt all three layouts byte for byte as recorded and passed at every
 level with every own check (runs/eighth_pass.rst). The figures below come
 from those layouts (top of 5f043a2, partitions of 2e66a0f, the same files).
 The second revision, made by an ECO script on the routed top (`make eco`),
-reads `SIGNOFF PASS` in its own sign-off run (run eco14 of fc5a09f,
+reads `SIGNOFF PASS` in its own sign-off run (run eco14, script of 2b2f418,
 runs/tenth_pass.rst): timing at both corners with every port budget met,
 no routing violation, DRC and LVS clean, no clock cell or clock wire
 changed. Each level of the base and the second revision also passed
@@ -67,9 +67,9 @@ freeze is declared below.
 | Flat setup and hold, func and shift, SS and FF | at least 0 | setup +58.5 ps SS; hold +1.3 ps FF and +11.2 ps SS in both modes; 0 of 14,933 scan flops without a clock in shift; all pass | same |
 | Global routing overflow, router violations | 0 before detailed routing; 0 | 0 overflow and 0 router violations at every level | runs/first_pass.rst (tile), runs/second_pass.rst (gather), runs/seventh_pass.rst (top) |
 | `make signoff` from a clean checkout | every check passes | **passed** at 0d0a56f: all three layouts byte for byte as recorded (6_final.def MD5 of each level), `SIGNOFF PASS` at every level with `record` passing, scan shift, four-state reset, flat timing and layout targets PASS, 08:29 to 10:53. The base's flow and constraints are unchanged since; later commits add the second revision (`make eco`), which `make signoff` builds and signs off after the base; that whole run has not been made from a clean checkout since (see Open) | `env -i`, empty HOME, `make -j3 signoff THREADS=4` from a fresh clone (runs/eighth_pass.rst) |
-| Second revision release run | `signoff run --release` passes | **PASS**, 31 checks, `record` 19 of 19 | `signoff run signoff/giau_gre_eco.toml --release` on run eco14, fc5a09f (runs/tenth_pass.rst) |
+| Second revision release run | `signoff run --release` passes | **PASS**, 31 checks, `record` 19 of 19 | `signoff run signoff/giau_gre_eco.toml --release` on run eco14 (script of 2b2f418) at fc5a09f (runs/tenth_pass.rst) |
 | Base release runs | `signoff run --release` passes at every level | **PASS** at every level: tile 29 checks, gather 29, top 30, `record` included | `signoff run signoff/LEVEL.toml --release` on the recorded base layouts, checkout of 8122c2d (runs/ninth_pass.rst) |
-| Second revision (ECO on the routed top): sign-off | `SIGNOFF PASS` | **PASS**, 30 checks (`record` written): setup +28.8 ps SS, hold +1.1 ps FF; router violations 0, DRC 0, LVS clean; IR 1.20%; 138.66 mW; mean clk arrival 521.3 ps SS, port skew 26.7 ps | `signoff run signoff/giau_gre_eco.toml --record` on run eco14 (fc5a09f), 23:10 to 23:44 (runs/tenth_pass.rst) |
+| Second revision (ECO on the routed top): sign-off | `SIGNOFF PASS` | **PASS**, 30 checks (`record` written): setup +28.8 ps SS, hold +1.1 ps FF; router violations 0, DRC 0, LVS clean; IR 1.20%; 138.66 mW; mean clk arrival 521.3 ps SS, port skew 26.7 ps | `signoff run signoff/giau_gre_eco.toml --record` on run eco14 (script of 2b2f418) at fc5a09f, 23:10 to 23:44 (runs/tenth_pass.rst) |
 | Second revision: timing | setup and hold met at SS and FF; W outputs against 625 ps, R and B inputs against 650 ps | **met**: `electrical` 13 of 13, `slack` 42 of 42 at sign-off (setup +28.8 ps SS, +294.3 ps FF; hold +8.6 ps SS, +1.1 ps FF; shift setup +714.6 ps SS); script's extraction: W outputs +149.4 ps, R and B +55.5 ps setup SS and +20.4 ps hold FF, AR and AW +209.5 ps | same |
 | Second revision: limits of the ECO | clock tree frozen; at most 12% of the top's cells added or moved | `frozen` PASS; `checks/clock_wires.tcl` PASS (806 clock nets, 37,654 shapes and 6,729 clock pins as in the base); 875 cells added, 746 moved, 50 resized, 55 removed (sign-off's count 6.81% of the top's 23,787 placed cells; the script's 5.81% of 27,877 instances); 5,812 nets rerouted, 18,017 kept shape for shape; partitions untouched (GDS, database, netlist, abstract and Liberty byte for byte the base's) | same |
 | Second revision: proof and own checks | equivalent to the RTL and the base's synthesis; own checks pass | `equiv` and `rtl` PASS; scan shift (24 chains, 4,800 bits, 0 wrong), four-state reset, flat timing (clk 587.9 ps, skew 60.5 ps at SS; setup +30.4 ps SS, hold +1.1 ps FF; 0 of 14,933 scan flops unclocked in shift) and targets (698 AXI4 pins in the second revision's order, SLVT 6.9% at the top) PASS | `make own-checks-eco` on eco14 (runs/tenth_pass.rst) |
@@ -109,15 +109,19 @@ Open:
 
 - Release 1.0 is not declared. Both revisions pass `signoff run --release`
   on their recorded layouts (base at every level at 8122c2d; second
-  revision on run eco14 at fc5a09f, 31 checks, `record` included), but
+  revision on run eco14, 31 checks, `record` included), but
   `make signoff` has not been run from a clean checkout since the second
   revision's script changed. That run takes about five hours (three for
   the base, about two for the second revision) and did not fit in this
   pass; it is the last step before release 1.0.
 - eco14 was resumed from its own saved first two rounds after the script
-  changed (runs/tenth_pass.rst). Run eco15 repeats the script of fc5a09f
-  from the start, to show that a whole run ends where eco14 ended; its
-  result is recorded in runs/tenth_pass.rst.
+  changed (runs/tenth_pass.rst). Its rounds 0 and 1 came out byte for
+  byte in run eco15, a whole run from the start, and its rounds 2 and 3
+  and finish were made by the script of 2b2f418 itself; but a whole run of
+  2b2f418 to the end was not made, so that `make eco` ends on eco14's
+  database is argued, not shown. eco15 ran fc5a09f, whose cell shift
+  (since taken out) fired after round 1 and left eco14's path; it was
+  stopped.
 - Flat clk insertion is 587.8 ps against the specification's 595 ps, and
   the aim of 580 ps is not met. Two attempts at the cause failed on
   extraction: a double-width trunk (600.4 ps) and a buffer at the clk port
