@@ -193,8 +193,12 @@ Testbench runs are named by their ``+test`` value.
        mend a miss. The port's driver drove 118 um of wire to the tree's root,
        and the trunk ran at minimum width
      - moderate
-     - Not fixed yet. A trunk with the root beside the port and double-width
-       trunk nets read 551 ps at global route and 600.4 ps extracted, so it
-       was taken out. The balance of the routing stage keeps the limit
+     - The balance of the routing stage keeps the limit (587.8 ps, skew
+       60.9 ps). Three attempts at the cause missed the aim of 580 ps: a
+       trunk with the root beside the port and double-width trunk nets
+       (600.4 ps extracted), a buffer at the clk port (614.5 ps extracted),
+       and partitions without their root delay chains (spread 104.5 ps at
+       global route, over the skew limit). The aim stays pending
      - ``checks/flat_timing`` on the sign-off netlists and parasitics at SS
-       and FF (runs/seventh_pass.rst)
+       and FF (runs/seventh_pass.rst); the attempts in runs/seventh_pass.rst,
+       runs/eighth_pass.rst and runs/eleventh_pass.rst

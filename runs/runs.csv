@@ -89,3 +89,7 @@ giau_gre_eco,eco12,eco route round 0 (stopped DRT-1231),,,,0,5660,,942e747
 giau_gre_eco,eco13,eco route round 1 (stopped in round 2),,,,0,4,,942e747
 giau_gre_eco,eco14,eco (rounds 0-1 of 942e747 then resumed),26.3,0,1.1,0,0,,2b2f418
 giau_gre_eco,eco15,eco rounds 0-1 (byte for byte eco14; stopped after the cell shift),,,,0,4,,fc5a09f
+gre_tile,chain-out,6_eco (PARTITION_LATENCY=0),63.6,0,8.9,0,0,,d372370
+gre_gather,chain-out,6_eco (PARTITION_LATENCY=0),72.6,0,2.8,0,0,,d372370
+giau_gre,chain-out,5_cts,72.1,0,10.1,,,,d372370
+giau_gre,chain-out,6_1_grt before repair (stopped after the balance),10.5,0,-15.4,0,,,d372370

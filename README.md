@@ -38,7 +38,7 @@ runs/seventh_pass.rst for the tops, runs/eighth_pass.rst for the clean run of
 0d0a56f, the second clock attempt and the second revision's first runs,
 runs/ninth_pass.rst for the release runs of the base and the second
 revision's routing, runs/tenth_pass.rst for the routing that closed the
-second revision, runs/sixth_pass.rst
+second revision, runs/eleventh_pass.rst for the third clock attempt, runs/sixth_pass.rst
 for the clean run of 211591a, runs/giau_gre_cell_growth.rst for the top's cell growth,
 runs/mutants.rst for the mutant runs and the proofs of the survivors. RTL
 freeze is declared below.
@@ -63,7 +63,7 @@ freeze is declared below.
 | Tile sign-off | `SIGNOFF PASS` | **PASS**, 28 checks: setup +58.5 ps SS, hold +6.9 ps FF, outline goals met, 6,176 timed endpoints with scan_en free in shift, IR 0.79%, 25.73 mW | `signoff run signoff/gre_tile.toml`, layout of 2e66a0f, at 7142846 (runs/seventh_pass.rst) |
 | Gather sign-off | `SIGNOFF PASS` | **PASS**, 28 checks: setup +70.6 ps SS, hold +5.3 ps FF, outline goals met, 32,116 timed endpoints, IR 0.78% on VDD (limit 1%), 0 router violations, 21.60 mW | same, gre_gather |
 | Top sign-off | `SIGNOFF PASS` | **PASS**, 28 checks: setup +66.5 ps SS, hold +1.3 ps FF (partition views), DRC and LVS pass, outline goals met, mean clock arrival 520 ps, port skew 26 ps (limit 62.5), IR 1.20% VDD and 1.18% VSS (limit 2%), 138.5 mW | `signoff run signoff/giau_gre.toml --record`, 5f043a2 (runs/seventh_pass.rst) |
-| Insertion and skew through the hierarchy, flat | at most 595 ps and 100 ps per domain | **pass**: clk 587.8 ps and 60.9 ps at SS, 401.4 ps and 52.9 ps at FF; fab_clk 170.6 ps and 24.4 ps at SS. The aim of at most 580 ps is not reached: two attempts at the cause failed on extraction (a double-width trunk, 551 ps at global route and 600.4 ps extracted; a buffer at the clk port, 580.3 ps at global route and 614.5 ps extracted), and a third was not made | `checks/flat_timing`, 5f043a2 and the clean run of 0d0a56f (runs/seventh_pass.rst, runs/eighth_pass.rst) |
+| Insertion and skew through the hierarchy, flat | at most 595 ps and 100 ps per domain | **pass**: clk 587.8 ps and 60.9 ps at SS, 401.4 ps and 52.9 ps at FF; fab_clk 170.6 ps and 24.4 ps at SS. The aim of at most 580 ps is not reached: two attempts at the cause failed on extraction (a double-width trunk, 551 ps at global route and 600.4 ps extracted; a buffer at the clk port, 580.3 ps at global route and 614.5 ps extracted), and a third, partitions without their root delay chains, left a spread of 104.5 ps at global route, over the skew limit (runs/eleventh_pass.rst). The aim stays pending at 587.8 ps | `checks/flat_timing`, 5f043a2 and the clean run of 0d0a56f (runs/seventh_pass.rst, runs/eighth_pass.rst); `runs/clock_groups.tcl` and the third attempt on d372370 (runs/eleventh_pass.rst) |
 | Flat setup and hold, func and shift, SS and FF | at least 0 | setup +58.5 ps SS; hold +1.3 ps FF and +11.2 ps SS in both modes; 0 of 14,933 scan flops without a clock in shift; all pass | same |
 | Global routing overflow, router violations | 0 before detailed routing; 0 | 0 overflow and 0 router violations at every level | runs/first_pass.rst (tile), runs/second_pass.rst (gather), runs/seventh_pass.rst (top) |
 | `make signoff` from a clean checkout | every check passes | **passed** at 0d0a56f: all three layouts byte for byte as recorded (6_final.def MD5 of each level), `SIGNOFF PASS` at every level with `record` passing, scan shift, four-state reset, flat timing and layout targets PASS, 08:29 to 10:53. The base's flow and constraints are unchanged since; later commits add the second revision (`make eco`), which `make signoff` builds and signs off after the base; that whole run has not been made from a clean checkout since (see Open) | `env -i`, empty HOME, `make -j3 signoff THREADS=4` from a fresh clone (runs/eighth_pass.rst) |
@@ -123,16 +123,20 @@ Open:
   (since taken out) fired after round 1 and left eco14's path; it was
   stopped.
 - Flat clk insertion is 587.8 ps against the specification's 595 ps, and
-  the aim of 580 ps is not met. Two attempts at the cause failed on
-  extraction: a double-width trunk (600.4 ps) and a buffer at the clk port
-  (614.5 ps, skew 117 ps), both judged sound by the global-route estimate.
-  The third attempt that the closure asks for was not made in the eighth,
-  ninth or tenth pass: it needs the partitions rebuilt (clock pins placed
-  toward the top's tree, or a shorter tree inside them), and then the
-  second revision made again on the new base, which did not fit beside the
-  second revision's routing work (runs/eighth_pass.rst,
-  runs/ninth_pass.rst). Hold at FF is +1.3 ps at the top's sign-off and
-  in flat timing.
+  the aim of 580 ps is not met after three attempts at the cause, so it
+  stays pending with that figure. A double-width trunk (600.4 ps) and a
+  buffer at the clk port (614.5 ps, skew 117 ps) failed on extraction,
+  both judged sound by the global-route estimate (runs/seventh_pass.rst,
+  runs/eighth_pass.rst). The third took out the partitions' root delay
+  chains (64 and 86 ps), which set the level that the top's register tree
+  is delayed to: the median of all registers fell 65.7 ps at global
+  route, but the top's far leaves stayed at up to 585 ps and the spread
+  (104.5 ps) passed the skew limit, so it was stopped there
+  (runs/eleventh_pass.rst). What limits the late edge is the top's own
+  register tree: its far leaves and gated branches, delayed by the tree
+  builder to the partitions' level, which the balance can only move
+  between taps within reach. Hold at FF is +1.3 ps at the top's sign-off
+  and in flat timing.
 - The top's 25 ps hold margin still puts a hold cell on nearly every scan
   hop (4,999 cells), and 115 constant outputs each take a tie cell, a kept
   buffer and a port buffer: both are on the list for area and power
@@ -182,7 +186,7 @@ calls it.
 | `make signoff-LEVEL` | one level's build and `signoff run` |
 | `make signoff-giau_gre_eco` | the second revision's build and `signoff run`, after the base top's run |
 | `make own-checks`, `make own-checks-eco` | the own checks (scan shift, reset simulation, flat timing, targets) of the base or the second revision |
-| `make eco` | the second revision, by the ECO script on the routed base top, into `build/giau_gre_eco/` (its timing is not met yet) |
+| `make eco` | the second revision, by the ECO script on the routed base top, into `build/giau_gre_eco/` |
 | `make check-clock-wires` | compares every clock net's routing in the second revision with the base's, shape for shape |
 | `make handoff` | the hand-off views of each revision in `HANDOFF_REVISIONS` (default `base eco`) into `build/handoff/REVISION/` |
 | `make check-selftest` | shows every own check failing on its bad input |
