@@ -121,3 +121,90 @@ recorded: 587.8 ps, skew 60.9 ps at SS, inside the specification's 595 and
 itself (its leaves near their registers, and the macro tree's delay buffers
 in place of the register tree's), and then the second revision made again
 on the new base.
+
+Clean rebuild of d372370
+------------------------
+
+A fresh clone of d372370 with an empty build folder ran ``make -j3 signoff
+THREADS=4`` under ``env -i`` (only ``PATH``, ``PDK_ROOT``, ``PYTHON_EXE`` and
+``FLOW_HOME`` set) with an empty HOME, from 00:49. Until 02:57 the third
+clock attempt above ran beside it in its own worktree.
+
+The run was cut at 02:57: the command that stopped the third attempt's
+routing stage matched the processes by a pattern of their command line
+(``RESULTS=build/giau_gre``), which the clean run's routing stage of the
+base top also had, and ended that stage's make recipe too. make therefore
+recorded the base top's routing as failed, did not run the base top's
+``signoff run``, and failed the base's own checks for want of the top's
+database. This was a mistake in how the run was stopped, not a failure of
+the flow; from then on processes were stopped by number. The run went on
+as written: its second-revision step (``make -k signoff-giau_gre_eco
+SIGNOFF_ECO_AFTER=``) rebuilt the base top from its clock-tree database
+through routing, routed repair and finishing, and then ran the ECO.
+The orphaned router of the cut stage went on until 03:06 and wrote a
+``6_route.odb``, which the rebuilt stage overwrote at its end; every later
+file of the base top came from the rebuilt stage.
+
+Since ``make signoff`` itself exited with a failure, this run is not the
+uninterrupted clean run that release 1.0 asks for. What it shows, every step
+by the clean clone's own make targets and scripts:
+
+- All three base layouts came out byte for byte as recorded (6_final.def
+  MD5 ``b3813a0e276504852b4da72c6726be2b`` tile,
+  ``4f75bd3855d40a3effa06c4fc5c2b09a`` gather,
+  ``54d305e070fba55cd365c8f0164b7fe5`` top, the same as the build of
+  5f043a2 and as the clean run of 0d0a56f).
+- The partitions' sign-off runs made by ``make signoff`` passed::
+
+     SIGNOFF PASS gre_tile: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+     SIGNOFF PASS gre_gather: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+- Once the rebuilt top was finished (03:43), its sign-off and the base's
+  own checks were run in the same clone, under the same environment, by
+  the commands of the make recipes (``signoff run -j 4
+  signoff/giau_gre.toml``, then ``make own-checks THREADS=4``), beside the
+  ECO::
+
+     SIGNOFF PASS giau_gre: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+     SCAN SHIFT PASS (tile and gather 800 bits, top 4,800 bits through 24 chains, 0 wrong)
+     XPROP PASS
+     flat_timing SS func: clock clk: 14563 registers, insertion 587.8 ps at u_beat_sched.beat_count[46][3]$_SDFFCE_PN0P_/CLK, earliest 526.9 ps at u_beat_sched.skid_data[3][124]$_DFFE_PP_/CLK, skew 60.9 ps
+     flat_timing FF func: func: worst hold slack 1.3 ps at u_beat_sched.data_stage[2][252]$_DFF_P_/D
+     FLAT TIMING PASS
+     TARGETS PASS
+
+  The ``record`` check of each level (17, 17 and 18 items) found every
+  figure equal to runs/signoff.csv: setup +58.5, +70.6 and +66.4 ps at SS,
+  hold +6.9, +5.3 and +1.3 ps at FF (tile, gather, top), power 25.73,
+  21.60 and 138.55 mW, IR drop 0.78%, 0.78% and 1.20%, no router or DRC
+  violation. The lock check reads not applicable in a clone, which has no
+  locked limits beside it.
+
+- The second-revision step ran ``make eco`` (the script of 2b2f418, byte for
+  byte the one in d372370) from the rebuilt base top to the end, as one run
+  from its first round, at 11 threads. Its rounds took the same path as
+  eco14's: 8 router violations and 58 fresh-check markers after round 0,
+  then 4, 1 and 0, with 0 held wires changed in every fixed round; its
+  extraction read setup +26.3 ps at SS and hold +1.1 ps at FF before the
+  sign-off. Its layout is eco14's::
+
+     fe092af88e9f3c390675d42334df9a30  build/giau_gre_eco/6_final.def (clean clone, and run eco14)
+
+  The rounds' saved databases differ from eco14's as files but not as
+  layouts: written out as DEF, rounds 1 and 2 are byte for byte eco14's
+  (MD5 ``74907ec5ccc072eacb3e9d8d4837927b`` and
+  ``4a548eeaca386d7b75726148d9611db7``). The base top's ``6_final.odb``
+  of the clean clone is 64 bytes shorter than the recorded one while its
+  DEF is the same; which stored field differs was not found. That a whole
+  ``make eco`` ends on eco14's layout, which the previous pass could only
+  argue, is shown by this run.
+- The second revision's sign-off and own checks (``signoff run -j 4
+  signoff/giau_gre_eco.toml`` and ``make own-checks-eco``, run by
+  ``make signoff`` after the ECO) started at 06:00 and had not
+  finished when this pass ended; their result on this layout is eco14's
+  record (SIGNOFF PASS, 30 checks, runs/tenth_pass.rst), which was not
+  repeated here.
+
+Release 1.0 is therefore still not declared: it needs one uninterrupted
+``make signoff`` from a clean checkout, with nothing else stopped by a
+pattern on the machine meanwhile.

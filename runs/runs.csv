@@ -93,3 +93,7 @@ gre_tile,chain-out,6_eco (PARTITION_LATENCY=0),63.6,0,8.9,0,0,,d372370
 gre_gather,chain-out,6_eco (PARTITION_LATENCY=0),72.6,0,2.8,0,0,,d372370
 giau_gre,chain-out,5_cts,72.1,0,10.1,,,,d372370
 giau_gre,chain-out,6_1_grt before repair (stopped after the balance),10.5,0,-15.4,0,,,d372370
+gre_tile,clean-d372370,signoff,58.5,0,6.9,0,0,1703.9,d372370
+gre_gather,clean-d372370,signoff,70.6,0,5.3,0,0,4748.9,d372370
+giau_gre,clean-d372370,signoff (run by the recipe's command after make's cut),66.4,0,1.3,0,0,3735.1,d372370
+giau_gre_eco,clean-d372370,eco (whole run; 6_final.def as eco14),26.3,0,1.1,0,0,,d372370

@@ -30,8 +30,14 @@ reads `SIGNOFF PASS` in its own sign-off run (run eco14, script of 2b2f418,
 runs/tenth_pass.rst): timing at both corners with every port budget met,
 no routing violation, DRC and LVS clean, no clock cell or clock wire
 changed. Each level of the base and the second revision also passed
-`signoff run --release` (runs/ninth_pass.rst, runs/tenth_pass.rst). Release 1.0 is not declared: `make signoff` has not
-yet been run from a clean checkout of the release commit (see Open).
+`signoff run --release` (runs/ninth_pass.rst, runs/tenth_pass.rst). Release 1.0 is not declared: the clean run of d372370
+(runs/eleventh_pass.rst) was cut at the base top's routing stage by a
+mistake in stopping another run, so `make signoff` itself did not pass.
+Its parts did: the three base layouts came out byte for byte as recorded,
+every base level read `SIGNOFF PASS` with every own check passing, and
+its `make eco` ended on eco14's layout (the same DEF, byte for byte).
+An uninterrupted `make signoff` from a clean checkout is the last step
+before release 1.0 (see Open).
 runs/ holds the records: runs/first_pass.rst for
 the tile, runs/second_pass.rst for the gather, runs/fifth_pass.rst and
 runs/seventh_pass.rst for the tops, runs/eighth_pass.rst for the clean run of
@@ -109,19 +115,20 @@ Open:
 
 - Release 1.0 is not declared. Both revisions pass `signoff run --release`
   on their recorded layouts (base at every level at 8122c2d; second
-  revision on run eco14, 31 checks, `record` included), but
-  `make signoff` has not been run from a clean checkout since the second
-  revision's script changed. That run takes about five hours (three for
-  the base, about two for the second revision) and did not fit in this
-  pass; it is the last step before release 1.0.
-- eco14 was resumed from its own saved first two rounds after the script
-  changed (runs/tenth_pass.rst). Its rounds 0 and 1 came out byte for
-  byte in run eco15, a whole run from the start, and its rounds 2 and 3
-  and finish were made by the script of 2b2f418 itself; but a whole run of
-  2b2f418 to the end was not made, so that `make eco` ends on eco14's
-  database is argued, not shown. eco15 ran fc5a09f, whose cell shift
-  (since taken out) fired after round 1 and left eco14's path; it was
-  stopped.
+  revision on run eco14, 31 checks, `record` included). The clean run of
+  d372370 (runs/eleventh_pass.rst) rebuilt all three base layouts byte
+  for byte and passed the partitions' sign-off inside `make signoff`, but
+  a stop aimed at another run ended its base top's routing recipe, so
+  make skipped the top's sign-off and failed the base's own checks. The
+  second-revision step rebuilt the top from its tree stage (same layout),
+  and the top's sign-off and the own checks then passed in the same clone
+  by the recipes' commands. Its `make eco` ran the script of 2b2f418 from
+  the start to the end and wrote eco14's layout (6_final.def MD5
+  `fe092af88e9f3c390675d42334df9a30`), so that `make eco` ends on eco14's
+  database is now shown. The second revision's sign-off and own checks
+  in that clone had not finished when this pass ended. An uninterrupted
+  `make signoff` from a clean checkout (about five and a half hours) is
+  the last step before release 1.0.
 - Flat clk insertion is 587.8 ps against the specification's 595 ps, and
   the aim of 580 ps is not met after three attempts at the cause, so it
   stays pending with that figure. A double-width trunk (600.4 ps) and a
