@@ -198,11 +198,14 @@ by the clean clone's own make targets and scripts:
   DEF is the same; which stored field differs was not found. That a whole
   ``make eco`` ends on eco14's layout, which the previous pass could only
   argue, is shown by this run.
-- The second revision's sign-off and own checks (``signoff run -j 4
-  signoff/giau_gre_eco.toml`` and ``make own-checks-eco``, run by
-  ``make signoff`` after the ECO) started at 06:00 and had not
-  finished when this pass ended; their result on this layout is eco14's
-  record (SIGNOFF PASS, 30 checks, runs/tenth_pass.rst), which was not
+- The second revision's sign-off, run by ``make signoff`` after the ECO
+  (``signoff run -j 4 signoff/giau_gre_eco.toml``, 06:00 to 06:33), passed::
+
+     SIGNOFF PASS giau_gre_eco: 30 passed; not applicable: lock, antenna, rebuilt, faults
+
+  The own checks of the second revision (``make own-checks-eco``), which
+  ``make signoff`` runs last, had not finished when this pass ended; on
+  this layout they passed for eco14 (runs/tenth_pass.rst), which was not
   repeated here.
 
 Release 1.0 is therefore still not declared: it needs one uninterrupted

@@ -125,8 +125,9 @@ Open:
   by the recipes' commands. Its `make eco` ran the script of 2b2f418 from
   the start to the end and wrote eco14's layout (6_final.def MD5
   `fe092af88e9f3c390675d42334df9a30`), so that `make eco` ends on eco14's
-  database is now shown. The second revision's sign-off and own checks
-  in that clone had not finished when this pass ended. An uninterrupted
+  database is now shown. The second revision's sign-off in that clone
+  read `SIGNOFF PASS` (30 checks); its own checks had not finished when
+  this pass ended. An uninterrupted
   `make signoff` from a clean checkout (about five and a half hours) is
   the last step before release 1.0.
 - Flat clk insertion is 587.8 ps against the specification's 595 ps, and
