@@ -97,3 +97,8 @@ gre_tile,clean-d372370,signoff,58.5,0,6.9,0,0,1703.9,d372370
 gre_gather,clean-d372370,signoff,70.6,0,5.3,0,0,4748.9,d372370
 giau_gre,clean-d372370,signoff (run by the recipe's command after make's cut),66.4,0,1.3,0,0,3735.1,d372370
 giau_gre_eco,clean-d372370,eco (whole run; 6_final.def as eco14),26.3,0,1.1,0,0,,d372370
+gre_tile,clean-d42a369,signoff (make signoff; 6_final.def as recorded),58.5,0,6.9,0,0,1703.9,d42a369
+gre_gather,clean-d42a369,signoff (make signoff; 6_final.def as recorded),70.6,0,5.3,0,0,4748.9,d42a369
+giau_gre,clean-d42a369,signoff (make signoff; 6_final.def as recorded),66.4,0,1.3,0,0,3735.1,d42a369
+giau_gre_eco,clean-d42a369,eco (whole run in make signoff; 6_final.def as eco14),26.3,0,1.1,0,0,,d42a369
+giau_gre_eco,clean-d42a369,signoff (make signoff),28.8,0,1.1,0,0,3876.6,d42a369

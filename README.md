@@ -30,21 +30,25 @@ reads `SIGNOFF PASS` in its own sign-off run (run eco14, script of 2b2f418,
 runs/tenth_pass.rst): timing at both corners with every port budget met,
 no routing violation, DRC and LVS clean, no clock cell or clock wire
 changed. Each level of the base and the second revision also passed
-`signoff run --release` (runs/ninth_pass.rst, runs/tenth_pass.rst). Release 1.0 is not declared: the clean run of d372370
-(runs/eleventh_pass.rst) was cut at the base top's routing stage by a
-mistake in stopping another run, so `make signoff` itself did not pass.
-Its parts did: the three base layouts came out byte for byte as recorded,
-every base level read `SIGNOFF PASS` with every own check passing, and
-its `make eco` ended on eco14's layout (the same DEF, byte for byte).
-An uninterrupted `make signoff` from a clean checkout is the last step
-before release 1.0 (see Open).
+`signoff run --release` (runs/ninth_pass.rst, runs/tenth_pass.rst).
+
+**Release 1.0 is declared on commit d42a369.** `make signoff` from a clean
+checkout of d42a369, with an empty build folder and an empty HOME, ran
+uninterrupted from 06:52 to 12:44 on 2026-12-27 and passed: it rebuilt all
+three base layouts and the second revision's layout byte for byte as
+recorded (6_final.def of each), every level of both revisions read
+`SIGNOFF PASS`, and every own check of both revisions passed
+(runs/twelfth_pass.rst). Later commits change only the records and this
+README. One aim is not met and stays open (see Open): flat clk insertion
+of 587.8 ps against an aim of 580 ps, inside the specification's 595 ps.
 runs/ holds the records: runs/first_pass.rst for
 the tile, runs/second_pass.rst for the gather, runs/fifth_pass.rst and
 runs/seventh_pass.rst for the tops, runs/eighth_pass.rst for the clean run of
 0d0a56f, the second clock attempt and the second revision's first runs,
 runs/ninth_pass.rst for the release runs of the base and the second
 revision's routing, runs/tenth_pass.rst for the routing that closed the
-second revision, runs/eleventh_pass.rst for the third clock attempt, runs/sixth_pass.rst
+second revision, runs/eleventh_pass.rst for the third clock attempt,
+runs/twelfth_pass.rst for the clean run of the release commit, runs/sixth_pass.rst
 for the clean run of 211591a, runs/giau_gre_cell_growth.rst for the top's cell growth,
 runs/mutants.rst for the mutant runs and the proofs of the survivors. RTL
 freeze is declared below.
@@ -72,7 +76,7 @@ freeze is declared below.
 | Insertion and skew through the hierarchy, flat | at most 595 ps and 100 ps per domain | **pass**: clk 587.8 ps and 60.9 ps at SS, 401.4 ps and 52.9 ps at FF; fab_clk 170.6 ps and 24.4 ps at SS. The aim of at most 580 ps is not reached: two attempts at the cause failed on extraction (a double-width trunk, 551 ps at global route and 600.4 ps extracted; a buffer at the clk port, 580.3 ps at global route and 614.5 ps extracted), and a third, partitions without their root delay chains, left a spread of 104.5 ps at global route, over the skew limit (runs/eleventh_pass.rst). The aim stays pending at 587.8 ps | `checks/flat_timing`, 5f043a2 and the clean run of 0d0a56f (runs/seventh_pass.rst, runs/eighth_pass.rst); `runs/clock_groups.tcl` and the third attempt on d372370 (runs/eleventh_pass.rst) |
 | Flat setup and hold, func and shift, SS and FF | at least 0 | setup +58.5 ps SS; hold +1.3 ps FF and +11.2 ps SS in both modes; 0 of 14,933 scan flops without a clock in shift; all pass | same |
 | Global routing overflow, router violations | 0 before detailed routing; 0 | 0 overflow and 0 router violations at every level | runs/first_pass.rst (tile), runs/second_pass.rst (gather), runs/seventh_pass.rst (top) |
-| `make signoff` from a clean checkout | every check passes | **passed** at 0d0a56f: all three layouts byte for byte as recorded (6_final.def MD5 of each level), `SIGNOFF PASS` at every level with `record` passing, scan shift, four-state reset, flat timing and layout targets PASS, 08:29 to 10:53. The base's flow and constraints are unchanged since; later commits add the second revision (`make eco`), which `make signoff` builds and signs off after the base; that whole run has not been made from a clean checkout since (see Open) | `env -i`, empty HOME, `make -j3 signoff THREADS=4` from a fresh clone (runs/eighth_pass.rst) |
+| `make signoff` from a clean checkout, both revisions | every check passes | **passed** at d42a369, the release commit, 06:52 to 12:44: all three base layouts and the second revision's byte for byte as recorded (6_final.def MD5 of each), `SIGNOFF PASS` at every level of the base (28, 28 and 29 checks, `record` passing) and for the second revision (30 checks), scan shift, four-state reset, flat timing and layout targets PASS for both revisions | `env -i`, empty HOME, `make -j3 signoff THREADS=4` from a fresh clone (runs/twelfth_pass.rst); the base alone earlier at 0d0a56f (runs/eighth_pass.rst) |
 | Second revision release run | `signoff run --release` passes | **PASS**, 31 checks, `record` 19 of 19 | `signoff run signoff/giau_gre_eco.toml --release` on run eco14 (script of 2b2f418) at fc5a09f (runs/tenth_pass.rst) |
 | Base release runs | `signoff run --release` passes at every level | **PASS** at every level: tile 29 checks, gather 29, top 30, `record` included | `signoff run signoff/LEVEL.toml --release` on the recorded base layouts, checkout of 8122c2d (runs/ninth_pass.rst) |
 | Second revision (ECO on the routed top): sign-off | `SIGNOFF PASS` | **PASS**, 30 checks (`record` written): setup +28.8 ps SS, hold +1.1 ps FF; router violations 0, DRC 0, LVS clean; IR 1.20%; 138.66 mW; mean clk arrival 521.3 ps SS, port skew 26.7 ps | `signoff run signoff/giau_gre_eco.toml --record` on run eco14 (script of 2b2f418) at fc5a09f, 23:10 to 23:44 (runs/tenth_pass.rst) |
@@ -100,8 +104,9 @@ base revision (`make handoff`), the corrected cell estimates, and `make
 signoff` from a clean checkout of 0d0a56f, which rebuilt every layout byte
 for byte and passed every check, and `signoff run --release` at every level
 of the base, the second revision by ECO (`make eco`, `SIGNOFF PASS` on run
-eco14 with no routing violation, DRC or LVS error) and the hand-off views of
-both revisions (`make handoff`). The own checks, `make handoff` and `make
+eco14 with no routing violation, DRC or LVS error), the hand-off views of
+both revisions (`make handoff`), and `make signoff` of both revisions from
+a clean checkout of the release commit d42a369 (runs/twelfth_pass.rst). The own checks, `make handoff` and `make
 signoff` take the second revision too (`--revision eco`, `make
 own-checks-eco`, `make signoff-giau_gre_eco`).
 
@@ -113,23 +118,6 @@ tile 98.064 x 91.26 um, gather 94.824 x 125.55 um.
 
 Open:
 
-- Release 1.0 is not declared. Both revisions pass `signoff run --release`
-  on their recorded layouts (base at every level at 8122c2d; second
-  revision on run eco14, 31 checks, `record` included). The clean run of
-  d372370 (runs/eleventh_pass.rst) rebuilt all three base layouts byte
-  for byte and passed the partitions' sign-off inside `make signoff`, but
-  a stop aimed at another run ended its base top's routing recipe, so
-  make skipped the top's sign-off and failed the base's own checks. The
-  second-revision step rebuilt the top from its tree stage (same layout),
-  and the top's sign-off and the own checks then passed in the same clone
-  by the recipes' commands. Its `make eco` ran the script of 2b2f418 from
-  the start to the end and wrote eco14's layout (6_final.def MD5
-  `fe092af88e9f3c390675d42334df9a30`), so that `make eco` ends on eco14's
-  database is now shown. The second revision's sign-off in that clone
-  read `SIGNOFF PASS` (30 checks); its own checks had not finished when
-  this pass ended. An uninterrupted
-  `make signoff` from a clean checkout (about five and a half hours) is
-  the last step before release 1.0.
 - Flat clk insertion is 587.8 ps against the specification's 595 ps, and
   the aim of 580 ps is not met after three attempts at the cause, so it
   stays pending with that figure. A double-width trunk (600.4 ps) and a
