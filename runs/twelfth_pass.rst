@@ -133,7 +133,7 @@ checkouts of those release runs (8122c2d for the base, fc5a09f for the
 second revision) and d42a369, ``git diff`` shows no change to signoff/
 other than the emptied signoff/pending, and none to the RTL, the
 constraints, the checks, the tests, the Makefile or the base's flow; the
-ECO's script, make file and kept-net list (flow/eco/) changed, and their whole run in this clean clone wrote the
+ECO's script, make file and kept-net list (flow/eco.mk, flow/eco/) changed, and their whole run in this clean clone wrote the
 layout that the second revision's release run had signed off. One aim stays
 open and is not a sign-off item: flat clk insertion of 587.8 ps at SS
 against the aim of 580 ps (runs/eleventh_pass.rst), inside the
