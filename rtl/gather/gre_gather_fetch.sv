@@ -30,7 +30,7 @@ module gre_gather_fetch #(
 
   logic                 open;
   logic [2:0]           hold;
-  logic [BEAT_BITS-1:0] next_beat;
+  logic [BEAT_BITS:0]   next_beat;
   logic [26:0]          beat_address;
   logic [BEAT_BITS:0]   limit;
   logic [BEAT_BITS:0]   available;
@@ -46,7 +46,9 @@ module gre_gather_fetch #(
   logic [6:0]           in_flight;
 
   // Bound the fetch
-  assign available = limit - {1'b0, next_beat};
+  // next_beat has one bit above a beat number, so a stream that ends in the
+  // last beat below 2^32 stops there instead of wrapping to beat 0.
+  assign available = limit - next_beat;
   assign occupancy = next_beat[6:0] - consumer_edge[SHIFT+6:SHIFT];
   assign space = 7'd64 - occupancy;
   assign room = 8'd128 - {1'b0, beat_address[6:0]};
@@ -120,10 +122,10 @@ module gre_gather_fetch #(
 
   always_ff @(posedge clk) begin
     if (resync) begin
-      next_beat    <= resync_edge[31:SHIFT];
+      next_beat    <= {1'b0, resync_edge[31:SHIFT]};
       beat_address <= base + 27'(resync_edge[31:SHIFT]);
     end else if (take) begin
-      next_beat    <= next_beat + BEAT_BITS'(burst);
+      next_beat    <= next_beat + (BEAT_BITS + 1)'(burst);
       beat_address <= beat_address + 27'(burst);
     end
   end

@@ -169,7 +169,7 @@ module index_queue_pair (
   // Internal state for the invariants
   assign in_flight    = u_fetch.in_flight;
   assign open         = u_fetch.open;
-  assign next_beat    = u_fetch.next_beat;
+  assign next_beat    = u_fetch.next_beat[28:0];
   assign hold         = u_fetch.hold;
   assign space_part   = u_fetch.space_part;
   assign index_loaded = u_issue.index_loaded;
