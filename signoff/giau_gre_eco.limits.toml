@@ -1,6 +1,6 @@
 # Giau-GRE top level, second revision (giau_gre_eco)
 # The specification's limits of the top, in which only the second revision's port budgets differ:
-# R and B inputs 0.65 ns and W outputs 0.625 ns, both 0.5 ns in the base.
+# R and B 0.65 ns and W 0.625 ns on every pin of the group in both directions, all 0.5 ns in the base.
 kind = "block"
 kit = "asap7"
 cells = 22000                      # ceiling: twice the top's own planned 11,000
@@ -46,7 +46,7 @@ uncertainty_ns = [0.008, 0.050]
 name = ["m_axi_r*", "m_axi_b*"]
 modes = ["func"]
 input_ns = [0.0, 0.65]
-output_ns = [0.0, 0.5]
+output_ns = [0.0, 0.65]
 
 # AXI4 read and write address
 [[timing.port]]
@@ -59,7 +59,7 @@ output_ns = [0.0, 0.55]
 [[timing.port]]
 name = ["m_axi_w*"]
 modes = ["func"]
-input_ns = [0.0, 0.5]
+input_ns = [0.0, 0.625]
 output_ns = [0.0, 0.625]
 
 # Command stream and its responses

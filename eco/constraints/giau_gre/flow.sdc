@@ -28,17 +28,18 @@ set fab_edge [at_mean_arrival fab_clk]
 
 # AXI4 read data
 set axi_r_in [get_ports {m_axi_rid* m_axi_rdata* m_axi_rresp* m_axi_rlast m_axi_rvalid}]
-# The second revision gives the controller 650 ps of the cycle on R and B, and 625 ps on W.
+# The second revision gives the controller 650 ps of the cycle on R and B, and 625 ps on W,
+# on every pin of each group in both directions.
 set_input_delay {*}$clk_edge -max 650 $axi_r_in
 set_input_delay {*}$clk_edge -min 0 $axi_r_in
-set_output_delay {*}$clk_edge -max 500 [get_ports m_axi_rready]
+set_output_delay {*}$clk_edge -max 650 [get_ports m_axi_rready]
 set_output_delay {*}$clk_edge -min 0 [get_ports m_axi_rready]
 
 # AXI4 write response
 set axi_b_in [get_ports {m_axi_bid* m_axi_bresp* m_axi_bvalid}]
 set_input_delay {*}$clk_edge -max 650 $axi_b_in
 set_input_delay {*}$clk_edge -min 0 $axi_b_in
-set_output_delay {*}$clk_edge -max 500 [get_ports m_axi_bready]
+set_output_delay {*}$clk_edge -max 650 [get_ports m_axi_bready]
 set_output_delay {*}$clk_edge -min 0 [get_ports m_axi_bready]
 
 # AXI4 read and write address
@@ -52,7 +53,7 @@ set_input_delay {*}$clk_edge -min 0 [get_ports {m_axi_arready m_axi_awready}]
 set axi_w_out [get_ports {m_axi_wdata* m_axi_wstrb* m_axi_wlast m_axi_wvalid}]
 set_output_delay {*}$clk_edge -max 625 $axi_w_out
 set_output_delay {*}$clk_edge -min 0 $axi_w_out
-set_input_delay {*}$clk_edge -max 500 [get_ports m_axi_wready]
+set_input_delay {*}$clk_edge -max 625 [get_ports m_axi_wready]
 set_input_delay {*}$clk_edge -min 0 [get_ports m_axi_wready]
 
 # Command stream
