@@ -99,6 +99,9 @@ module giau_gre (
   logic [63:0]  cmpl_word;
   logic         cmpl_taken;
   logic [31:0]  status_word;
+  logic         job_end;
+  logic [2:0]   log_index;
+  logic [31:0]  log_word;
   logic [31:0]  rows_word;
   logic [24:0]  output_base;
 
@@ -248,7 +251,10 @@ module giau_gre (
     .resp_blocked          (resp_blocked),
     .status_word           (status_word),
     .rows_word             (rows_word),
+    .log_index             (log_index),
+    .log_word              (log_word),
     .job_idle              (job_idle),
+    .job_end               (job_end),
     .cmpl_valid            (cmpl_valid),
     .cmpl_word             (cmpl_word),
     .cmpl_taken            (cmpl_taken),
@@ -283,12 +289,15 @@ module giau_gre (
     .write_error           (write_error),
     .bad_rowptr            (job_bad_rowptr),
     .cmpl_taken            (cmpl_taken),
+    .job_end               (job_end),
     .cmpl_valid            (cmpl_valid),
     .cmpl_word             (cmpl_word),
     .job_idle              (job_idle),
     .output_base           (output_base),
     .status_word           (status_word),
-    .rows_word             (rows_word)
+    .rows_word             (rows_word),
+    .log_index             (log_index),
+    .log_word              (log_word)
   );
 
   // AXI4 port registers

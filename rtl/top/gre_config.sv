@@ -15,7 +15,10 @@ module gre_config (
 
   input  logic [31:0] status_word,
   input  logic [31:0] rows_word,
+  output logic [2:0]  log_index,
+  input  logic [31:0] log_word,
   input  logic        job_idle,
+  input  logic        job_end,
   input  logic        cmpl_valid,
   input  logic [63:0] cmpl_word,
   output logic        cmpl_taken,
@@ -51,6 +54,7 @@ module gre_config (
   localparam logic [7:0] REG_OUTPUT  = 8'h05;
   localparam logic [7:0] REG_STATUS  = 8'h08;
   localparam logic [7:0] REG_ROWS    = 8'h09;
+  localparam logic [4:0] REG_LOG     = 5'h02;
 
   localparam logic [31:0] ID_VALUE = 32'h4752_4501;
 
@@ -86,6 +90,10 @@ module gre_config (
   logic [63:0]  resp_word;
   logic         resp_taken;
   logic         resp_accept;
+  logic         resp_first;
+  logic         resp_go;
+  logic         cmpl_go;
+  logic         room;
 
   logic [3:0]   opcode;
   logic [3:0]   length;
@@ -150,9 +158,16 @@ module gre_config (
       REG_OUTPUT:  read_value = {output_base, 7'd0};
       REG_STATUS:  read_value = status_word;
       REG_ROWS:    read_value = rows_word;
-      default:     read_status = ST_REGISTER;
+      default: begin
+        if (index[7:3] == REG_LOG)
+          read_value = log_word;
+        else
+          read_status = ST_REGISTER;
+      end
     endcase
   end
+
+  assign log_index = index[2:0];
 
   // Decide what to do with the word at the FIFO head
   always_comb begin
@@ -245,13 +260,24 @@ module gre_config (
     end
   end
 
-  // Merge completions and parser responses
+  // Merge completions and parser responses by age
+  // A parser answer is older only when it was taken before the job ended.
+  // In the same cycle the job's response goes first.
+  always_ff @(posedge clk) begin
+    if (resp_accept)
+      resp_first <= ~cmpl_valid & ~job_end;
+  end
+
+  assign cmpl_go = cmpl_valid & ~(resp_valid & resp_first);
+  assign resp_go = resp_valid & ~(cmpl_valid & ~resp_first);
+
   // A stopped response FIFO takes and drops every word, so nothing waits on a
   // fab_rst_n in progress.
-  assign cmpl_taken = cmpl_valid & (resp_blocked | ~resp_full);
-  assign resp_taken = resp_valid & ~cmpl_valid & (resp_blocked | ~resp_full);
-  assign resp_write = (cmpl_valid | resp_valid) & ~resp_blocked & ~resp_full;
-  assign resp_data = cmpl_valid ? cmpl_word : resp_word;
+  assign room = resp_blocked | ~resp_full;
+  assign cmpl_taken = cmpl_go & room;
+  assign resp_taken = resp_go & room;
+  assign resp_write = (cmpl_go | resp_go) & ~resp_blocked & ~resp_full;
+  assign resp_data = cmpl_go ? cmpl_word : resp_word;
 
   // Base registers
   always_ff @(posedge clk) begin
@@ -322,13 +348,15 @@ module gre_config (
   assign job_queued = queue_valid[0];
 
   // Offer the head job once the previous one has ended
+  // The job also waits for a place in the response FIFO and for any held
+  // parser answer, so that its response never overtakes an older answer.
   always_ff @(posedge clk) begin
     if (!rst_n)
       job_valid <= 1'b0;
     else if (job_valid)
       job_valid <= ~job_ready;
     else
-      job_valid <= queue_valid[0] & job_idle & ~queue_pop;
+      job_valid <= queue_valid[0] & job_idle & ~queue_pop & (resp_blocked | (~resp_full & ~resp_valid));
   end
 
   assign head_entry = queue_entry[0];

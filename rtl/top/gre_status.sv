@@ -15,12 +15,15 @@ module gre_status (
   input  logic        bad_rowptr,
 
   input  logic        cmpl_taken,
+  output logic        job_end,
   output logic        cmpl_valid,
   output logic [63:0] cmpl_word,
   output logic        job_idle,
   output logic [24:0] output_base,
   output logic [31:0] status_word,
-  output logic [31:0] rows_word
+  output logic [31:0] rows_word,
+  input  logic [2:0]  log_index,
+  output logic [31:0] log_word
 );
 
   localparam logic [3:0] OP_JOB         = 4'd3;
@@ -36,12 +39,23 @@ module gre_status (
   logic        seen_read_error;
   logic        seen_write_error;
   logic        seen_bad_rowptr;
-  logic        job_end;
   logic [3:0]  job_status;
   logic [3:0]  cmpl_status;
   logic [7:0]  finished_count;
   logic [7:0]  last_tag;
   logic [31:0] rows_total;
+  logic [7:0]  finished_next;
+
+  typedef struct packed {
+    logic [7:0] number;
+    logic [7:0] tag;
+    logic [3:0] status;
+    logic       valid;
+  } log_entry_t;
+
+  log_entry_t  log_entry [8];
+  log_entry_t  log_new;
+  log_entry_t  log_read;
 
   // End the job at its last write response
   assign job_end = running & (rows_done == job_count);
@@ -133,7 +147,30 @@ module gre_status (
     end
   end
 
-  assign status_word = {finished_count, last_tag, 4'd0, cmpl_status, 6'd0, job_queued, running};
+  // Show a job that ends in this cycle to a read parsed in it, because the
+  // read's answer leaves after the job's response
+  assign finished_next = finished_count + 8'(job_end);
+  assign status_word = {finished_next, job_end ? job_tag : last_tag, 4'd0, job_end ? job_status : cmpl_status, 6'd0, job_queued, running & ~job_end};
   assign rows_word = rows_total;
+
+  // Job log, eight entries by job number
+  // fab_rst_n can drop the responses of up to eight finished jobs, so each
+  // job's tag and status stay here until the job eight numbers later ends.
+  assign log_new.number = finished_next;
+  assign log_new.tag = job_tag;
+  assign log_new.status = job_status;
+  assign log_new.valid = 1'b1;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int entry = 0; entry < 8; entry++)
+        log_entry[entry] <= '0;
+    end else if (job_end) begin
+      log_entry[finished_next[2:0]] <= log_new;
+    end
+  end
+
+  assign log_read = (job_end && log_index == finished_next[2:0]) ? log_new : log_entry[log_index];
+  assign log_word = {log_read.number, log_read.tag, 4'd0, log_read.status, 7'd0, log_read.valid};
 
 endmodule
