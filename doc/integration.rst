@@ -35,10 +35,10 @@ Revisions
    * - South edge, west to east
      - AR and AW, R and B, W
      - W, R and B, AR and AW
-   * - R and B input budget
+   * - R and B budget, ``rready`` and ``bready`` included
      - 500 ps
      - 650 ps
-   * - W output budget
+   * - W budget, ``wready`` included
      - 500 ps
      - 625 ps
    * - Built by

@@ -220,9 +220,11 @@ A job finishes when it has received one write response (B) for each of its
 destinations, so its response always carries the destination count. A job
 of count 0 reads and writes nothing and is answered as soon as it starts,
 with status 0 and value 0. The status of a job is the highest error seen
-while it ran: 7 over 6 over 5. A job starts only after the previous job's
-response has been sent to the response FIFO, or dropped by a reset of that
-FIFO.
+while it ran: 7 over 6 over 5. A job starts only when the previous job's
+response has been sent to the response FIFO or dropped by a reset of that
+FIFO, the FIFO has a free place, and no register answer waits for one. With
+``rsp_ready`` held low, at most five jobs therefore start and finish, and
+every answer leaves in the order given above.
 
 Registers
 ---------
@@ -278,17 +280,39 @@ Registers
      - 0
      - Write responses (B) received since ``rst_n``, modulo 2^32, one for
        each output row written
+   * - 0x10 to 0x17
+     - ``JOB_LOG0`` to ``JOB_LOG7``
+     - R
+     - 0
+     - Job log. ``JOB_LOGk`` holds the last finished job whose number
+       modulo 8 is ``k``: bits 31:24 its number, bits 23:16 its tag, bits
+       11:8 its status, bit 0 set once the entry holds a job. Other bits
+       are 0
 
 A write of a base register with nonzero low bits leaves the register
 unchanged and is answered with status 2. A write of index 0x00, 0x08, 0x09
-or of an unused index is answered with status 1, and a read of an unused
-index also with status 1 and value 0. A read of a base register returns
-its address with the low bits 0. ``STATUS`` and ``ROWS`` are in the ``clk``
-domain and are reset only by ``rst_n``.
+or of an unused index is answered with status 1, and so is a write of
+0x10 to 0x17. A read of an unused index is answered with status 1 and
+value 0. A read of a base register returns its address with the low bits 0.
+``STATUS``, ``ROWS`` and the job log are in the ``clk`` domain and are reset
+only by ``rst_n``.
 
 A job counts as running from the cycle after the engine takes it from the
 queue until its last write response. It counts as finished in ``STATUS`` at
-that point, even when its response is later dropped by ``fab_rst_n``.
+that point, even when its response is later dropped by ``fab_rst_n``. A
+read answered after a job's response always counts that job, in ``STATUS``
+and in the job log, also when the job ended in the cycle in which the read
+was parsed.
+
+Each finished job gets a number, the value that ``STATUS`` bits 31:24 take
+when it finishes, and its tag and status are written to ``JOB_LOGk`` with
+``k`` its number modulo 8. An entry is overwritten by the job eight numbers
+later. Eight entries cover every job whose response a ``fab_rst_n`` can
+drop: four responses in the crossing, one on ``rsp_data``, one completion
+waiting for a free place, and the two queued jobs, which can start and
+finish while the response FIFO is held in reset. After a ``fab_rst_n``,
+read ``STATUS`` and then the entries of the last eight numbers, and compare
+each entry's number with the one you expect.
 
 Graph layout in memory
 ----------------------
@@ -345,6 +369,8 @@ Ordering
    * - A register read while a job runs
      - Answered at once with the current value, unless a job packet ahead of
        it waits for room in the job queue
+   * - A register read parsed in the cycle in which a job finishes
+     - The job's response goes first, and the read's value counts the job
 
 Resets
 ------
@@ -375,7 +401,8 @@ the clearing of the crossing FIFOs. The specification derives this length.
        continues. Every response not yet taken on ``rsp`` is discarded, and
        so is every response produced while the response FIFO is held in
        reset, completions included. A job that finishes after that sends its
-       response as usual. ``STATUS`` tells you which jobs finished
+       response as usual. ``STATUS`` and the job log tell you which jobs
+       finished, with their tags and status
    * - Both
      - Everything
      - As after power-up

@@ -316,8 +316,9 @@ The index queue and the weight queue each hold 64 beats, indexed by beat
 number modulo 64. Edge ``e`` is in index entry ``e[8:3]`` and weight entry
 ``e[9:4]``. A fetch is limited to the end of the edge stream that the walker
 knows so far, to 64 beats counting those in flight, to the next 4 KB
-boundary, and to four beats. A beat is freed when the edge pointer moves past
-it.
+boundary, and to four beats. The next beat's number has one bit more than a
+beat number, so a stream that ends in the last beat below 2^32 ends there.
+A beat is freed when the edge pointer moves past it.
 
 Read issue, IDs and tags
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -475,19 +476,31 @@ Jobs and status
 
 The configuration decoder keeps two queued jobs besides the running one.
 Each queue entry copies every base register when the job's payload word is
-taken. The head job is offered to the gather only when no job is running and
+taken. The head job is offered to the gather only when no job is running,
 the previous completion has been pushed into the response FIFO or dropped,
-so a job issues no read before the previous job's last write response. A
-job starts in the cycle after the gather takes it.
+the FIFO is not full and no parser answer waits. So a job issues no read
+before the previous job's last write response, and its completion never
+overtakes an older answer. A job starts in the cycle after the gather takes
+it.
 
 A job ends when its count of B responses equals its destination count, so a
 job of count 0 ends one cycle after it starts. Its completion carries the
 highest error seen while it ran: 7 (decreasing row pointer) over 6 (``bresp``
 error) over 5 (``rresp`` error). An ``rresp`` error counts only while a job is
-running. ``ROWS`` counts every B response. A completion is pushed before a
-parser response produced in the same cycle. A response that meets a stopped
-response FIFO is taken and dropped, so no completion waits on a
-``fab_rst_n`` in progress.
+running. ``ROWS`` counts every B response. The completion and the parser
+answer each wait in one register, and the older of the two is pushed first.
+A parser answer taken in the cycle in which a job ends is the younger, and a
+read parsed in that cycle gets ``STATUS`` and the job log as they are after
+the job. A response that meets a stopped response FIFO is taken and
+dropped, so no completion waits on a ``fab_rst_n`` in progress.
+
+The job log keeps the number, tag and status of the last eight finished
+jobs, one entry per number modulo 8, in flops reset only by ``rst_n``. A
+``fab_rst_n`` can drop at most eight completions: four in the response
+FIFO, one in the ``rsp`` port register, one waiting in the decoder while the
+FIFO is full, and the two queued jobs', which can run while the FIFO is
+held in reset. No other job can run then, because the same reset clears the
+command FIFO and the parser.
 
 Throughput
 ----------
