@@ -255,6 +255,21 @@ module giau_gre_tb;
   logic [3:0] last_job_status = 0;
   string test_name;
 
+  // Read addresses, counted always and listed while a test asks
+  int unsigned reads_issued = 0;
+  bit list_reads = 0;
+  logic [31:0] read_addresses [$];
+  int read_beats [$];
+
+  always @(posedge clk)
+    if (rst_n && arvalid && arready) begin
+      reads_issued++;
+      if (list_reads) begin
+        read_addresses.push_back(araddr);
+        read_beats.push_back(int'(arlen) + 1);
+      end
+    end
+
   // Interleave coverage on R
   int unsigned interleaved_beats = 0;
   int unsigned first_beat_run = 0;
@@ -1119,6 +1134,12 @@ module giau_gre_tb;
         await_job(tag, 40_000.0);
       end
 
+      // Edge streams whose last edge lies just below 2^32
+      edge_stream_top(5, '{32'hFFFF_FFEE, 32'hFFFF_FFF1});
+      edge_stream_top(21, '{32'hFFFF_FFF4, 32'hFFFF_FFF9});
+      edge_stream_top(37, '{32'hFFFF_FFFA, 32'hFFFF_FFFF});
+      edge_stream_top(55, '{32'hFFFF_FFC3, 32'hFFFF_FFE0, 32'hFFFF_FFFF});
+
       // Degree 1 and degree 0 destinations on reused slots, with W held off at times so slots pile up
       note("degrees: 600 destinations of degree 1 and 0 on reused slots, W held off at times");
       degrees.delete();
@@ -1142,6 +1163,73 @@ module giau_gre_tb;
     endtask
 
     int boundary_firsts [$] = '{1016, 1017, 1020, 1023, 1015, 1008, 2040, 1012};
+
+    // One job whose row pointers are given, every read checked against the beats that the job may read. Index and
+    // weight addresses wrap at 2^32, so the stream's beats lie just below the bases.
+    task automatic edge_stream_top(input logic [31:0] first, input logic [31:0] pointers [$]);
+      logic [31:0] rowptr_base, index_base, weight_base, feature_base, output_base;
+      logic [31:0] address;
+      logic [31:0] row;
+      logic [7:0] tag;
+      bit allowed [int unsigned];
+      int unsigned outside;
+      rowptr_base = 32'h0070_0000;
+      index_base = 32'h0072_0000;
+      weight_base = 32'h0074_0000;
+      feature_base = 32'h0100_0000;
+      output_base = 32'h0260_0000;
+      note($sformatf("degrees: edges %h to %h, the stream ending below 2^32, destinations %0d to %0d",
+                     pointers[0], pointers[pointers.size() - 1] - 1, first, first + pointers.size() - 2));
+
+      // Write the row pointers, edges and rows, and list their beats
+      for (int k = 0; k < pointers.size(); k++) begin
+        address = rowptr_base + 4 * (first + k);
+        memory_write32(address, pointers[k]);
+        allowed[address[31:5]] = 1;
+      end
+      row = 600;
+      for (logic [32:0] e = {1'b0, pointers[0]}; e < {1'b0, pointers[pointers.size() - 1]}; e++) begin
+        address = index_base + 4 * e[31:0];
+        memory_write32(address, row);
+        allowed[address[31:5]] = 1;
+        address = weight_base + 2 * e[31:0];
+        memory_write16(address, random_bf16(120, 132));
+        allowed[address[31:5]] = 1;
+        write_random_row(feature_base, row, 120, 132);
+        for (int b = 0; b < 4; b++) begin
+          address = feature_base + 128 * row + 32 * b;
+          allowed[address[31:5]] = 1;
+        end
+        row++;
+      end
+
+      // Run the job with every read listed
+      set_bases(rowptr_base, index_base, weight_base, feature_base, output_base);
+      read_addresses.delete();
+      read_beats.delete();
+      list_reads = 1;
+      tag = send_job(first, pointers.size() - 1);
+      await_job(tag, 20_000.0);
+      wait_clk(200);
+      list_reads = 0;
+
+      // Check every beat of every read
+      outside = 0;
+      foreach (read_addresses[k])
+        for (int b = 0; b < read_beats[k]; b++) begin
+          address = read_addresses[k] + 32 * b;
+          if (!allowed.exists(address[31:5])) begin
+            outside++;
+            if (outside <= 6)
+              fail($sformatf("degrees: job tag %0d read beat %h (burst at %h, %0d beats), which holds none of its row pointers, edges or rows",
+                             tag, address, read_addresses[k], read_beats[k]));
+          end
+        end
+      note($sformatf("degrees: %0d reads, %0d beats outside the job's structure and rows", read_addresses.size(),
+                     outside));
+      if (outside > 6)
+        fail($sformatf("degrees: job tag %0d read %0d beats outside its structure and rows", tag, outside));
+    endtask
 
     // Vector of column k when the elements of each beat are rotated by r places
     function automatic int rotated(int k, int r);

@@ -60,9 +60,10 @@ module gre_scoreboard
   realtime first_ar_time;
   longint unsigned first_ar_cycle;
   bit seen_ar;
-  longint unsigned rowptr_low, rowptr_high;
-  longint unsigned index_low, index_high;
-  longint unsigned weight_low, weight_high;
+  logic [26:0] rowptr_low, rowptr_high;
+  logic [26:0] index_low, index_high;
+  logic [26:0] weight_low, weight_high;
+  bit no_edges;
 
   // Open reads and writes
   int id_edge [64];
@@ -153,19 +154,14 @@ module gre_scoreboard
       edge_total += degree[k];
     end
 
-    // Structure extents in beats
-    rowptr_low = (longint'(job.rowptr_base) + 4 * longint'(job.first)) >> 5;
-    rowptr_high = (longint'(job.rowptr_base) + 4 * (longint'(job.first) + longint'(job.count)) + 3) >> 5;
-    index_low = (longint'(job.index_base) + 4 * longint'(low)) >> 5;
-    index_high = (longint'(job.index_base) + 4 * longint'(high) - 1) >> 5;
-    weight_low = (longint'(job.weight_base) + 2 * longint'(low)) >> 5;
-    weight_high = (longint'(job.weight_base) + 2 * longint'(high) - 1) >> 5;
-    if (high == low) begin
-      index_high = 0;
-      weight_high = 0;
-      index_low = 1;
-      weight_low = 1;
-    end
+    // Structure extents in beats, with addresses taken modulo 2^32
+    rowptr_low = beat_of(job.rowptr_base + 4 * job.first);
+    rowptr_high = beat_of(job.rowptr_base + 4 * (job.first + job.count));
+    index_low = beat_of(job.index_base + 4 * low);
+    index_high = beat_of(job.index_base + 4 * (high - 1));
+    weight_low = beat_of(job.weight_base + 2 * low);
+    weight_high = beat_of(job.weight_base + 2 * (high - 1));
+    no_edges = high == low;
 
     // Read the edges in row pointer order
     edge_dest = new[edge_total];
@@ -258,9 +254,16 @@ module gre_scoreboard
     results.delete(tag);
   endfunction
 
-  function automatic bit inside_extent(longint unsigned address, longint unsigned beats, longint unsigned low,
-                                       longint unsigned high);
-    return (address >> 5) >= low && ((address >> 5) + beats - 1) <= high;
+  function automatic logic [26:0] beat_of(logic [31:0] address);
+    return address[31:5];
+  endfunction
+
+  // Whether a burst lies within the beats low to high, counted modulo 2^27 like the addresses
+  function automatic bit inside_extent(logic [31:0] address, int beats, logic [26:0] low, logic [26:0] high);
+    logic [26:0] offset, span;
+    offset = beat_of(address) - low;
+    span = high - low;
+    return {5'd0, offset} + 32'(beats - 1) <= {5'd0, span};
   endfunction
 
   // Compare one written row with its prediction
@@ -336,9 +339,9 @@ module gre_scoreboard
             first_ar_cycle = cycle;
           end
           id_beat[arid] = 0;
-          if (inside_extent(araddr, arlen + 1, rowptr_low, rowptr_high)
-              || inside_extent(araddr, arlen + 1, index_low, index_high)
-              || inside_extent(araddr, arlen + 1, weight_low, weight_high)) begin
+          if (inside_extent(araddr, int'(arlen) + 1, rowptr_low, rowptr_high)
+              || (!no_edges && inside_extent(araddr, int'(arlen) + 1, index_low, index_high))
+              || (!no_edges && inside_extent(araddr, int'(arlen) + 1, weight_low, weight_high))) begin
             id_edge[arid] = -1;
           end else begin
             delta = araddr - job.feature_base;
