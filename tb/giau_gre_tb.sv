@@ -253,6 +253,7 @@ module giau_gre_tb;
   int unsigned jobs_finished = 0;
   logic [7:0] last_job_tag = 0;
   logic [3:0] last_job_status = 0;
+  logic [31:0] job_log [JOB_LOG_ENTRIES];
   string test_name;
 
   // Read addresses, counted always and listed while a test asks
@@ -338,6 +339,18 @@ module giau_gre_tb;
       jobs_finished = 0;
       last_job_tag = 0;
       last_job_status = 0;
+      foreach (job_log[k])
+        job_log[k] = 0;
+    endfunction
+
+    // Count a finished job, which takes the next number and its log entry
+    function automatic void record_job(logic [7:0] tag, logic [3:0] status);
+      logic [7:0] number;
+      jobs_finished++;
+      number = jobs_finished[7:0];
+      last_job_tag = tag;
+      last_job_status = status;
+      job_log[number % JOB_LOG_ENTRIES] = {number, tag, 4'd0, status, 7'd0, 1'b1};
     endfunction
 
     function automatic logic [7:0] send_write(logic [7:0] index, logic [31:0] value);
@@ -372,7 +385,8 @@ module giau_gre_tb;
         expected.value = ID_VALUE;
       else if (index >= REG_ROWPTR_BASE && index <= REG_OUTPUT_BASE)
         expected.value = bases[index];
-      else if (index == REG_STATUS || index == REG_ROWS)
+      else if (index == REG_STATUS || index == REG_ROWS
+               || (index >= REG_JOB_LOG && index < REG_JOB_LOG + JOB_LOG_ENTRIES))
         expected.check_value = 0;
       else begin
         expected.status = ST_REGISTER;
@@ -463,9 +477,7 @@ module giau_gre_tb;
         return;
       end
       u_scoreboard.check_response(data, arrival);
-      jobs_finished++;
-      last_job_tag = tag;
-      last_job_status = data[59:56];
+      record_job(tag, data[59:56]);
     endtask
 
     task automatic write_register(input logic [7:0] index, input logic [31:0] value);
@@ -500,6 +512,30 @@ module giau_gre_tb;
                        jobs_finished, last_job_tag, last_job_status));
       if (rows != u_scoreboard.rows_acknowledged)
         fail($sformatf("ROWS %0d, expected %0d", rows, u_scoreboard.rows_acknowledged));
+      check_job_log();
+    endtask
+
+    // Read every JOB_LOG entry and compare it with the model, one report for all eight
+    task automatic check_job_log();
+      logic [7:0] tags [JOB_LOG_ENTRIES];
+      logic [63:0] data;
+      realtime arrival;
+      bit found;
+      string wrong;
+      wrong = "";
+      for (int k = 0; k < JOB_LOG_ENTRIES; k++) begin
+        tags[k] = send_read(REG_JOB_LOG + k[7:0]);
+        expects.delete(tags[k]);
+      end
+      for (int k = 0; k < JOB_LOG_ENTRIES; k++) begin
+        wait_response(tags[k], 4000.0, data, arrival, found);
+        if (!found)
+          wrong = {wrong, $sformatf(" JOB_LOG%0d not answered;", k)};
+        else if (data[63:60] != OP_READ || data[59:56] != ST_OK || data[31:0] != job_log[k])
+          wrong = {wrong, $sformatf(" JOB_LOG%0d answered %h, expected value %h;", k, data, job_log[k])};
+      end
+      if (wrong != "")
+        fail($sformatf("job log after %0d jobs:%s", jobs_finished, wrong));
     endtask
 
     // Graph building
@@ -995,8 +1031,12 @@ module giau_gre_tb;
       write_register(REG_ROWS, 32'h0);
       write_register(8'h06, 32'h0);
       write_register(8'hFF, 32'h0);
+      write_register(REG_JOB_LOG, 32'h0);
+      write_register(REG_JOB_LOG + 8'd7, 32'h0100_0001);
       read_register(8'h07, value);
       read_register(8'h0A, value);
+      read_register(8'h0F, value);
+      read_register(REG_JOB_LOG + JOB_LOG_ENTRIES, value);
       read_register(8'hFF, value);
       read_register(REG_ID, value);
 
@@ -1574,6 +1614,14 @@ module giau_gre_tb;
       await_job(tag, 60_000.0);
       check_idle_registers();
 
+      // Fill the job log past its eight entries with jobs of no destination
+      note("reset_clk: nine jobs of no destination fill the job log");
+      for (int k = 0; k < 9; k++) begin
+        tag = send_job(k, 0);
+        await_job(tag, 4000.0);
+      end
+      check_idle_registers();
+
       // A packet cut by rst_n after two words
       note("reset_clk: packet cut after two words");
       accepted = u_command.accepted;
@@ -1592,6 +1640,8 @@ module giau_gre_tb;
       for (int k = 1; k <= 5; k++)
         read_register(k[7:0], value);
       settle(1000.0);
+      note("reset_clk: STATUS, ROWS and the job log after rst_n");
+      check_idle_registers();
 
       // Reset in the middle of queued jobs
       note("reset_clk: reset with a job running and one queued");
@@ -1722,9 +1772,7 @@ module giau_gre_tb;
       completion_latency = arrival - b_time;
       u_scoreboard.check_response(data, arrival);
       job_tags.delete(tag);
-      jobs_finished++;
-      last_job_tag = tag;
-      last_job_status = 0;
+      record_job(tag, ST_OK);
       note($sformatf("reset_fab: completion %0.2f ns after the last B", completion_latency));
 
       // fab_rst_n in each fab_clk cycle 0 to 11 after the last B, which spans the completion push, and with
@@ -1760,9 +1808,7 @@ module giau_gre_tb;
         else
           u_scoreboard.results.delete(tag);
         job_tags.delete(tag);
-        jobs_finished++;
-        last_job_tag = tag;
-        last_job_status = 0;
+        record_job(tag, ST_OK);
         outcome = found ? "taken" : "discarded";
         if (k == 12)
           note($sformatf("reset_fab: fab_rst_n with the completion held by rsp_ready low, completion %s", outcome));
@@ -1833,9 +1879,7 @@ module giau_gre_tb;
         else
           u_scoreboard.results.delete(tag);
         job_tags.delete(tag);
-        jobs_finished++;
-        last_job_tag = tag;
-        last_job_status = 0;
+        record_job(tag, ST_OK);
         note($sformatf("reset_fab: last B %0.2f ns from the first release, second pulse %0.2f ns after it, completion %s",
                        b_time - first_release, second_release - reset_ns - first_release, found ? "taken" : "discarded"));
         check_idle_registers();
@@ -1929,9 +1973,7 @@ module giau_gre_tb;
           else
             u_scoreboard.results.delete(tag);
           job_tags.delete(tag);
-          jobs_finished++;
-          last_job_tag = tag;
-          last_job_status = 0;
+          record_job(tag, ST_OK);
         end
         settle(500.0);
         check_idle_registers();

@@ -18,6 +18,8 @@ package gre_tb_pkg;
   localparam logic [7:0] REG_OUTPUT_BASE = 8'h05;
   localparam logic [7:0] REG_STATUS = 8'h08;
   localparam logic [7:0] REG_ROWS = 8'h09;
+  localparam logic [7:0] REG_JOB_LOG = 8'h10;
+  localparam int JOB_LOG_ENTRIES = 8;
 
   // Opcodes and status codes
   localparam logic [3:0] OP_WRITE = 4'd1;
