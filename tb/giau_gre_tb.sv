@@ -450,6 +450,10 @@ module giau_gre_tb;
     // Wait for a register response and check it against the model
     task automatic await(input logic [7:0] tag, output logic [63:0] data);
       realtime arrival;
+      await_at(tag, data, arrival);
+    endtask
+
+    task automatic await_at(input logic [7:0] tag, output logic [63:0] data, output realtime arrival);
       bit found;
       expect_t expected;
       wait_response(tag, 4000.0, data, arrival, found);
@@ -467,8 +471,12 @@ module giau_gre_tb;
     endtask
 
     task automatic await_job(input logic [7:0] tag, input real timeout_ns);
-      logic [63:0] data;
       realtime arrival;
+      await_job_at(tag, timeout_ns, arrival);
+    endtask
+
+    task automatic await_job_at(input logic [7:0] tag, input real timeout_ns, output realtime arrival);
+      logic [63:0] data;
       bit found;
       wait_response(tag, timeout_ns, data, arrival, found);
       job_tags.delete(tag);
@@ -1261,7 +1269,7 @@ module giau_gre_tb;
           if (!allowed.exists(address[31:5])) begin
             outside++;
             if (outside <= 6)
-              fail($sformatf("degrees: job tag %0d read beat %h (burst at %h, %0d beats), which holds none of its row pointers, edges or rows",
+              fail($sformatf("degrees: job tag %0d read beat %h (burst at %h, %0d beats) outside its structure and rows",
                              tag, address, read_addresses[k], read_beats[k]));
           end
         end
@@ -1526,6 +1534,247 @@ module giau_gre_tb;
       foreach (queued[k])
         await_job(queued[k], 60_000.0);
       check_idle_registers();
+
+      // Answers against job completions, with short read latency so that many small jobs fit the run
+      u_memory.latency_min = 20;
+      u_memory.latency_max = 40;
+      read_meets_job_end(0);
+      read_meets_job_end(1);
+      held_answers(1, REG_STATUS);
+      held_answers(0, REG_STATUS);
+      held_answers(0, REG_ROWS);
+      jobs_without_room();
+      u_memory.latency_min = 80;
+      u_memory.latency_max = 160;
+      check_idle_registers();
+    endtask
+
+    // Register value that a read returns before and after a job of tag ends, from the model
+    function automatic logic [31:0] model_value(logic [7:0] index, bit after, logic [7:0] tag, logic [3:0] status);
+      logic [7:0] number;
+      number = jobs_finished[7:0] + 8'(after);
+      if (index == REG_ROWS)
+        return u_scoreboard.rows_acknowledged;
+      if (index == REG_STATUS)
+        return after ? {number, tag, 4'd0, status, 8'd0} : {number, last_job_tag, 4'd0, last_job_status, 8'd0};
+      if (after && index - REG_JOB_LOG == number % JOB_LOG_ENTRIES)
+        return {number, tag, 4'd0, status, 7'd0, 1'b1};
+      return job_log[index - REG_JOB_LOG];
+    endfunction
+
+    // A register read parsed in each of ten clk cycles around the end of a one-destination job, whose only B is
+    // let through at a chosen cycle after the read's word was taken. A read answered after the job's response
+    // must count the job, and one answered before it must not.
+    task automatic read_meets_job_end(input bit log_entry);
+      int degrees [$];
+      logic [7:0] index;
+      logic [7:0] job_tag, read_tag;
+      logic [63:0] job_word, read_word;
+      realtime job_arrival, read_arrival;
+      logic [31:0] value_before, value_after, expected;
+      int unsigned accepted;
+      int reads_after;
+      bit found;
+      string name, side;
+      if (log_entry)
+        note("jobs: read of the job's JOB_LOG entry in each of the ten clk cycles around its last write response");
+      else
+        note("jobs: STATUS read in each of the ten clk cycles around a job's last write response");
+      degrees = '{3};
+      void'(random_graph(32'h0070_0000, 32'h0071_0000, 32'h0072_0000, 32'h0100_0000, 0, degrees, 64));
+      set_bases(32'h0070_0000, 32'h0071_0000, 32'h0072_0000, 32'h0100_0000, 32'h0270_0000);
+      u_memory.b_latency_min = 1;
+      u_memory.b_latency_max = 1;
+      reads_after = 0;
+      for (int k = 0; k < 10; k++) begin
+
+        // Hold the job's B once its row has been written
+        u_memory.b_valid_pct = 0;
+        job_tag = send_job(0, 1);
+        while (u_memory.responses.size() == 0)
+          @(posedge clk);
+        wait_clk(20);
+        if (u_scoreboard.results.exists(job_tag))
+          fail($sformatf("jobs: job tag %0d finished with its B held", job_tag));
+        index = log_entry ? REG_JOB_LOG + 8'((jobs_finished + 1) % JOB_LOG_ENTRIES) : REG_STATUS;
+        if (log_entry)
+          name = $sformatf("JOB_LOG%0d", index - REG_JOB_LOG);
+        else
+          name = "STATUS";
+        value_before = model_value(index, 0, job_tag, ST_OK);
+        value_after = model_value(index, 1, job_tag, ST_OK);
+
+        // Read, then let the B through k cycles after the read's word leaves the command port register. Counting
+        // from that fab_clk edge keeps the read's parse at a fixed clk cycle, so the steps cannot skip the cycle in
+        // which the job ends as the read is parsed.
+        accepted = u_command.accepted;
+        read_tag = send_read(index);
+        expects.delete(read_tag);
+        wait_accepted(accepted + 1);
+        @(posedge fab_clk);
+        wait_clk(k);
+        u_memory.b_valid_pct = 100;
+
+        // Compare the read with its place against the job's response
+        await_job_at(job_tag, 4000.0, job_arrival);
+        wait_response(read_tag, 4000.0, read_word, read_arrival, found);
+        if (!found) begin
+          fail($sformatf("jobs: no answer to the %s read of tag %0d", name, read_tag));
+          continue;
+        end
+        if (read_arrival > job_arrival) begin
+          side = "after";
+          expected = value_after;
+          reads_after++;
+        end else begin
+          side = "before";
+          expected = value_before;
+          if (index == REG_STATUS)
+            expected[0] = 1'b1;
+        end
+        note($sformatf("jobs: B let through %0d cycles after the %s read's word entered the FIFO, read answered %s %s",
+                       k, name, side, "the job's response"));
+        if (read_word[63:56] != {OP_READ, ST_OK} || read_word[31:0] != expected)
+          fail($sformatf("jobs: %s read answered %h %s the response of job tag %0d, expected value %h", name,
+                         read_word, side, job_tag, expected));
+      end
+      u_memory.b_latency_min = 1;
+      u_memory.b_latency_max = 6;
+      if (reads_after == 0 || reads_after == 10)
+        fail($sformatf("jobs: the %s reads were all answered on one side of the job's response",
+                       log_entry ? "JOB_LOG" : "STATUS"));
+    endtask
+
+    // Packets sent while rsp_ready is low: register answers ahead of a one-destination job, the job, and a read.
+    // No job may start while every place for an answer is taken. Once rsp_ready rises the answers must leave in
+    // the order their packets finished and the read's value must fit its place against the job's response.
+    task automatic held_answers(input bit lead_read, input logic [7:0] index);
+      int degrees [$];
+      logic [31:0] bases_new [1:5];
+      logic [7:0] ahead [$];
+      logic [7:0] job_tag, read_tag;
+      logic [63:0] data, read_word;
+      realtime arrival, previous, job_arrival, read_arrival;
+      logic [31:0] value_before, value_after, expected;
+      int unsigned reads_before;
+      bit found;
+      string lead, name, side;
+      lead = "";
+      if (lead_read)
+        lead = " an ID read,";
+      name = "ROWS";
+      if (index == REG_STATUS)
+        name = "STATUS";
+      note($sformatf("jobs: rsp_ready low,%s five base writes, a job and a %s read, rsp_ready up 2000 cycles later",
+                     lead, name));
+      degrees = '{2};
+      bases_new = '{32'h0073_0000, 32'h0074_0000, 32'h0075_0000, 32'h0108_0000, 32'h0272_0000};
+      void'(random_graph(bases_new[1], bases_new[2], bases_new[3], bases_new[4], 0, degrees, 64));
+
+      // Queue every packet behind rsp_ready low
+      u_command.hold_ready_low = 1;
+      reads_before = reads_issued;
+      if (lead_read)
+        ahead.push_back(send_read(REG_ID));
+      for (int k = 1; k <= 5; k++)
+        ahead.push_back(send_write(k[7:0], bases_new[k]));
+      job_tag = send_job(0, 1);
+      read_tag = send_read(index);
+      expects.delete(read_tag);
+      wait_clk(2000);
+      if (reads_issued != reads_before)
+        fail($sformatf("jobs: job tag %0d started (%0d reads) with every place for an answer taken", job_tag,
+                       reads_issued - reads_before));
+      value_before = model_value(index, 0, job_tag, ST_OK);
+      value_after = model_value(index, 1, job_tag, ST_OK);
+      if (index == REG_ROWS)
+        value_after = value_before + 1;
+      u_command.hold_ready_low = 0;
+
+      // Register answers in stream order, all ahead of the job's response
+      previous = 0;
+      foreach (ahead[k]) begin
+        await_at(ahead[k], data, arrival);
+        if (arrival <= previous)
+          fail($sformatf("jobs: answer to tag %0d left before the answer to the packet ahead of it", ahead[k]));
+        previous = arrival;
+      end
+      await_job_at(job_tag, 8000.0, job_arrival);
+      if (job_arrival <= previous)
+        fail($sformatf("jobs: response of job tag %0d left before the answer %h of a packet parsed ahead of the job",
+                       job_tag, data));
+
+      // The read's value against its place
+      wait_response(read_tag, 4000.0, read_word, read_arrival, found);
+      if (!found) begin
+        fail($sformatf("jobs: no answer to the read of tag %0d", read_tag));
+        return;
+      end
+      side = "before";
+      expected = value_before;
+      if (read_arrival > job_arrival) begin
+        side = "after";
+        expected = value_after;
+      end
+      note($sformatf("jobs: %s read answered %h, %s the job's response", name, read_word, side));
+      if (index == REG_STATUS && read_arrival < job_arrival) begin
+        if (read_word[1:0] == 2'b00)
+          fail($sformatf("jobs: STATUS %h answered before the response of job tag %0d shows it %s", read_word,
+                         job_tag, "neither queued nor running"));
+        read_word[1:0] = 2'b00;
+      end
+      if (read_word[63:56] != {OP_READ, ST_OK} || read_word[31:0] != expected)
+        fail($sformatf("jobs: %s read answered %h %s the response of job tag %0d, expected value %h", name,
+                       read_word, side, job_tag, expected));
+    endtask
+
+    // Twelve one-destination jobs while rsp_ready is low. Four places in the crossing and one on rsp_data take
+    // five completions, so at most five jobs may start until responses are taken. Each job reads its own row
+    // pointer beat, which counts the jobs that started.
+    task automatic jobs_without_room();
+      int degrees [$];
+      logic [7:0] tags [$];
+      bit beats [int unsigned];
+      logic [31:0] address;
+      realtime arrival, previous;
+      int started;
+      note("jobs: twelve jobs sent while rsp_ready is low");
+      degrees.delete();
+      for (int d = 0; d <= 88; d++)
+        degrees.push_back((d % 8 == 0) ? 1 + d / 8 % 3 : 0);
+      void'(random_graph(32'h0076_0000, 32'h0077_0000, 32'h0078_0000, 32'h0109_0000, 0, degrees, 64));
+      set_bases(32'h0076_0000, 32'h0077_0000, 32'h0078_0000, 32'h0109_0000, 32'h0274_0000);
+      u_command.hold_ready_low = 1;
+      read_addresses.delete();
+      read_beats.delete();
+      list_reads = 1;
+      for (int j = 0; j < 12; j++)
+        tags.push_back(send_job(8 * j, 1));
+      wait_clk(3000);
+      list_reads = 0;
+
+      // Count the jobs that read their row pointers
+      foreach (read_addresses[k]) begin
+        address = read_addresses[k] - 32'h0076_0000;
+        if (address < 32 * 12)
+          beats[address[31:5]] = 1;
+      end
+      started = beats.size();
+      note($sformatf("jobs: %0d of the 12 jobs started before rsp_ready rose", started));
+      if (started > 5)
+        fail($sformatf("jobs: %0d jobs started with rsp_ready low, at most 5 completions have a place", started));
+      if (started == 0)
+        fail("jobs: no job started with rsp_ready low although the response places were free");
+
+      // Every response, in job order
+      u_command.hold_ready_low = 0;
+      previous = 0;
+      foreach (tags[j]) begin
+        await_job_at(tags[j], 8000.0, arrival);
+        if (arrival <= previous)
+          fail($sformatf("jobs: response of job tag %0d left before that of the job ahead of it", tags[j]));
+        previous = arrival;
+      end
     endtask
 
     // Send register packets while responses back up, then check each arrives once and in order
