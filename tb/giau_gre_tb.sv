@@ -307,7 +307,7 @@ module giau_gre_tb;
     string name;
     if (!$value$plusargs("test=%s", name))
       name = "workload";
-    limit_ns = (name == "workload" || name == "sharedbus") ? 80_000.0 : 50_000.0;
+    limit_ns = (name == "workload" || name == "sharedbus") ? 80_000.0 : 60_000.0;
     #(limit_ns);
     fail($sformatf("watchdog: run not finished after %0.0f ns", limit_ns));
     $display("BENCH FAIL watchdog");
@@ -2133,10 +2133,14 @@ module giau_gre_tb;
                        b_time - first_release, second_release - reset_ns - first_release, found ? "taken" : "discarded"));
         check_idle_registers();
       end
-      u_memory.latency_min = saved_latency_min;
-      u_memory.latency_max = saved_latency_max;
       u_memory.b_latency_min = 1;
       u_memory.b_latency_max = 6;
+
+      // Jobs whose responses fab_rst_n drops, read back from STATUS and the job log
+      dropped_pair();
+      dropped_seven();
+      u_memory.latency_min = saved_latency_min;
+      u_memory.latency_max = saved_latency_max;
 
       // Empty command FIFO, then a command in the first cycle after
       note("reset_fab: reset with nothing queued");
@@ -2154,6 +2158,139 @@ module giau_gre_tb;
       await_job(tag, 20_000.0);
       check_idle_registers();
       settle(500.0);
+    endtask
+
+    // Status that a finished job must report, the highest of the errors the scoreboard saw
+    function automatic logic [3:0] scored_status(logic [7:0] tag);
+      for (int code = 15; code > 0; code--)
+        if (u_scoreboard.results[tag].statuses[code])
+          return code[3:0];
+      return ST_OK;
+    endfunction
+
+    // Settle jobs whose responses a fab_rst_n released at release_time may have dropped. A job that finished
+    // before the release must not answer, a later one may. Every one is counted in order, as STATUS counts them.
+    task automatic account_dropped(input logic [7:0] tags [$], input logic [3:0] intended [$],
+                                   input realtime release_time);
+      logic [63:0] data;
+      realtime arrival;
+      int unsigned answered;
+      answered = 0;
+      wait_idle(20_000.0);
+      foreach (tags[j]) begin
+        if (!u_scoreboard.results.exists(tags[j])) begin
+          fail($sformatf("reset_fab: job tag %0d never finished", tags[j]));
+          continue;
+        end
+        if (scored_status(tags[j]) != intended[j])
+          fail($sformatf("bench: job tag %0d saw errors for status %0d, it was meant to end with status %0d", tags[j],
+                         scored_status(tags[j]), intended[j]));
+        record_job(tags[j], scored_status(tags[j]));
+        job_tags.delete(tags[j]);
+        if (u_command.take(tags[j], data, arrival)) begin
+          answered++;
+          if (u_scoreboard.results[tags[j]].last_b_time < release_time)
+            fail($sformatf("reset_fab: response %h of job tag %0d, whose last B came before fab_rst_n ended", data,
+                           tags[j]));
+          u_scoreboard.check_response(data, arrival);
+        end else begin
+          u_scoreboard.results.delete(tags[j]);
+        end
+      end
+      note($sformatf("reset_fab: %0d of %0d jobs answered after fab_rst_n, the others dropped", answered, tags.size()));
+    endtask
+
+    // Two jobs of two destinations finish behind rsp_ready low, the first with a write error on each row, then
+    // fab_rst_n of minimum length drops both responses
+    task automatic dropped_pair();
+      int degrees [$];
+      logic [7:0] tags [$];
+      realtime release_time;
+      note("reset_fab: two jobs finish behind rsp_ready low, the first with write errors, then fab_rst_n drops both");
+      degrees = '{2, 3};
+      void'(random_graph(32'h0080_0000, 32'h0081_0000, 32'h0082_0000, 32'h0100_0000, 0, degrees, 64));
+      set_bases(32'h0080_0000, 32'h0081_0000, 32'h0082_0000, 32'h0100_0000, 32'h0280_0000);
+      u_memory.latency_min = 20;
+      u_memory.latency_max = 40;
+      u_memory.write_error[32'h0280_0000] = 1;
+      u_memory.write_error[32'h0280_0080] = 1;
+      u_command.hold_ready_low = 1;
+      tags.push_back(send_job(0, 2));
+      tags.push_back(send_job(0, 2));
+
+      // Clear the write errors before the second job writes
+      while (!u_scoreboard.results.exists(tags[0]))
+        @(posedge clk);
+      u_memory.write_error.delete();
+      while (!u_scoreboard.results.exists(tags[1]))
+        @(posedge clk);
+      wait_clk(100);
+      pulse_reset(0, 1, reset_ns);
+      release_time = $realtime;
+      u_command.hold_ready_low = 0;
+      settle(300.0);
+      account_dropped(tags, '{ST_WRITE_ERROR, ST_OK}, release_time);
+      check_idle_registers();
+    endtask
+
+    // Seven jobs and a read behind rsp_ready low, then a long fab_rst_n. Five completions fill the response places
+    // (one behind the read's answer when the read is parsed while the fifth job runs), and the two queued jobs
+    // run while the response FIFO is held in reset. Every job must be in the job log with its status, and the
+    // seventh overwrites the entry of the job eight numbers before it.
+    task automatic dropped_seven();
+      int degrees [$];
+      logic [7:0] tags [$];
+      logic [7:0] read_tag;
+      logic [31:0] pointer;
+      logic [63:0] data;
+      realtime arrival, release_time;
+      int unsigned finished_before;
+      int firsts [7] = '{0, 2, 4, 6, 8, 10, 12};
+      int counts [7] = '{2, 2, 2, 2, 2, 2, 0};
+      note("reset_fab: seven jobs and a read behind rsp_ready low, then fab_rst_n of 1 us");
+
+      // Graph of 14 destinations, the pair at destination 4 decreasing
+      degrees = '{2, 1, 1, 2, 2, 1, 1, 1, 3, 0, 1, 2, 0, 0};
+      void'(random_graph(32'h0084_0000, 32'h0085_0000, 32'h0086_0000, 32'h0100_0000, 0, degrees, 128));
+      pointer = memory_read32(32'h0084_0000 + 4 * 4);
+      memory_write32(32'h0084_0000 + 4 * 5, pointer - 32'd1);
+      set_bases(32'h0084_0000, 32'h0085_0000, 32'h0086_0000, 32'h0100_0000, 32'h0290_0000);
+
+      // Read errors on a row of the first and the sixth job, a write error on a row of the second
+      pointer = memory_read32(32'h0085_0000 + 4 * memory_read32(32'h0084_0000 + 4 * 0));
+      u_memory.read_error[(32'h0100_0000 + 128 * pointer + 64) >> 5] = 1;
+      pointer = memory_read32(32'h0085_0000 + 4 * memory_read32(32'h0084_0000 + 4 * 10));
+      u_memory.read_error[(32'h0100_0000 + 128 * pointer + 32) >> 5] = 1;
+      u_memory.write_error[32'h0290_0000 + 128 * 2] = 1;
+
+      // Queue everything behind rsp_ready low
+      u_command.hold_ready_low = 1;
+      finished_before = u_scoreboard.finished_jobs;
+      foreach (firsts[j])
+        tags.push_back(send_job(firsts[j], counts[j]));
+      read_tag = send_read(REG_STATUS);
+      expects.delete(read_tag);
+      wait_clk(2500);
+      note($sformatf("reset_fab: %0d of the 7 jobs finished with rsp_ready low",
+                     u_scoreboard.finished_jobs - finished_before));
+      if (u_scoreboard.finished_jobs - finished_before > 5)
+        fail($sformatf("reset_fab: %0d jobs finished with rsp_ready low, at most 5 responses have a place",
+                       u_scoreboard.finished_jobs - finished_before));
+
+      // Hold fab_rst_n long enough for the queued jobs to run in it
+      pulse_reset(0, 1, 1000.0);
+      release_time = $realtime;
+      note($sformatf("reset_fab: %0d of the 7 jobs finished by the release",
+                     u_scoreboard.finished_jobs - finished_before));
+      u_command.hold_ready_low = 0;
+      settle(500.0);
+      account_dropped(tags, '{ST_READ_ERROR, ST_WRITE_ERROR, ST_ROWPTR, ST_OK, ST_OK, ST_READ_ERROR, ST_OK},
+                      release_time);
+      if (u_command.take(read_tag, data, arrival))
+        fail($sformatf("reset_fab: answer %h to a read parsed before fab_rst_n", data));
+      u_memory.read_error.delete();
+      u_memory.write_error.delete();
+      check_idle_registers();
     endtask
 
     // Reset while a command word crosses between the clocks
