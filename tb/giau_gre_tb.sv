@@ -256,7 +256,7 @@ module giau_gre_tb;
   logic [31:0] job_log [JOB_LOG_ENTRIES];
   string test_name;
 
-  // Read addresses, counted always and listed while a test asks
+  // Count and list read addresses
   int unsigned reads_issued = 0;
   bit list_reads = 0;
   logic [31:0] read_addresses [$];
@@ -523,7 +523,7 @@ module giau_gre_tb;
       check_job_log();
     endtask
 
-    // Read every JOB_LOG entry and compare it with the model, one report for all eight
+    // Check all eight JOB_LOG entries, in one report
     task automatic check_job_log();
       logic [7:0] tags [JOB_LOG_ENTRIES];
       logic [63:0] data;
@@ -1182,7 +1182,7 @@ module giau_gre_tb;
         await_job(tag, 40_000.0);
       end
 
-      // Edge streams whose last edge lies just below 2^32
+      // Edge streams ending below 2^32
       edge_stream_top(5, '{32'hFFFF_FFEE, 32'hFFFF_FFF1});
       edge_stream_top(21, '{32'hFFFF_FFF4, 32'hFFFF_FFF9});
       edge_stream_top(37, '{32'hFFFF_FFFA, 32'hFFFF_FFFF});
@@ -1535,7 +1535,7 @@ module giau_gre_tb;
         await_job(queued[k], 60_000.0);
       check_idle_registers();
 
-      // Answers against job completions, with short read latency so that many small jobs fit the run
+      // Answers against job completions
       u_memory.latency_min = 20;
       u_memory.latency_max = 40;
       read_meets_job_end(0);
@@ -1549,7 +1549,7 @@ module giau_gre_tb;
       check_idle_registers();
     endtask
 
-    // Register value that a read returns before and after a job of tag ends, from the model
+    // Model value of a register before or after a job ends
     function automatic logic [31:0] model_value(logic [7:0] index, bit after, logic [7:0] tag, logic [3:0] status);
       logic [7:0] number;
       number = jobs_finished[7:0] + 8'(after);
@@ -1691,7 +1691,7 @@ module giau_gre_tb;
         value_after = value_before + 1;
       u_command.hold_ready_low = 0;
 
-      // Register answers in stream order, all ahead of the job's response
+      // Check the order of the answers
       previous = 0;
       foreach (ahead[k]) begin
         await_at(ahead[k], data, arrival);
@@ -1704,7 +1704,7 @@ module giau_gre_tb;
         fail($sformatf("jobs: response of job tag %0d left before the answer %h of a packet parsed ahead of the job",
                        job_tag, data));
 
-      // The read's value against its place
+      // Check the read's value
       wait_response(read_tag, 4000.0, read_word, read_arrival, found);
       if (!found) begin
         fail($sformatf("jobs: no answer to the read of tag %0d", read_tag));
@@ -1766,7 +1766,7 @@ module giau_gre_tb;
       if (started == 0)
         fail("jobs: no job started with rsp_ready low although the response places were free");
 
-      // Every response, in job order
+      // Take every response in order
       u_command.hold_ready_low = 0;
       previous = 0;
       foreach (tags[j]) begin
@@ -2160,7 +2160,7 @@ module giau_gre_tb;
       settle(500.0);
     endtask
 
-    // Status that a finished job must report, the highest of the errors the scoreboard saw
+    // Highest status the scoreboard saw for a job
     function automatic logic [3:0] scored_status(logic [7:0] tag);
       for (int code = 15; code > 0; code--)
         if (u_scoreboard.results[tag].statuses[code])
@@ -2249,14 +2249,14 @@ module giau_gre_tb;
       int counts [7] = '{2, 2, 2, 2, 2, 2, 0};
       note("reset_fab: seven jobs and a read behind rsp_ready low, then fab_rst_n of 1 us");
 
-      // Graph of 14 destinations, the pair at destination 4 decreasing
+      // Build 14 destinations, one pair decreasing
       degrees = '{2, 1, 1, 2, 2, 1, 1, 1, 3, 0, 1, 2, 0, 0};
       void'(random_graph(32'h0084_0000, 32'h0085_0000, 32'h0086_0000, 32'h0100_0000, 0, degrees, 128));
       pointer = memory_read32(32'h0084_0000 + 4 * 4);
       memory_write32(32'h0084_0000 + 4 * 5, pointer - 32'd1);
       set_bases(32'h0084_0000, 32'h0085_0000, 32'h0086_0000, 32'h0100_0000, 32'h0290_0000);
 
-      // Read errors on a row of the first and the sixth job, a write error on a row of the second
+      // Inject read and write errors
       pointer = memory_read32(32'h0085_0000 + 4 * memory_read32(32'h0084_0000 + 4 * 0));
       u_memory.read_error[(32'h0100_0000 + 128 * pointer + 64) >> 5] = 1;
       pointer = memory_read32(32'h0085_0000 + 4 * memory_read32(32'h0084_0000 + 4 * 10));
@@ -2273,6 +2273,14 @@ module giau_gre_tb;
       wait_clk(2500);
       note($sformatf("reset_fab: %0d of the 7 jobs finished with rsp_ready low",
                      u_scoreboard.finished_jobs - finished_before));
+
+      // Check that a completion waited for a place
+      if (u_command.words.size() != 0 || !u_scoreboard.results.exists(tags[4])
+          || u_scoreboard.results[tags[4]].last_b_time <= u_command.last_accept_time)
+        fail("reset_fab: the read was not taken while the fifth job ran, so no completion waited for a place");
+      else
+        note($sformatf("reset_fab: the read's word was taken %0.1f ns before the fifth job's last B",
+                       u_scoreboard.results[tags[4]].last_b_time - u_command.last_accept_time));
       if (u_scoreboard.finished_jobs - finished_before > 5)
         fail($sformatf("reset_fab: %0d jobs finished with rsp_ready low, at most 5 responses have a place",
                        u_scoreboard.finished_jobs - finished_before));
