@@ -75,8 +75,9 @@ Testbench runs are named by their ``+test`` value.
      - Write-back on the same bus caps throughput at 89.98% at mean degree
        16
      - serious
-     - Independent R and W channels in the sustained run, mean degree 24,
-       ceiling 95.4%. The shared-bus ceiling of 91.8% is stated
+     - Independent R and W channels in the sustained run, mean degree 24.
+       The ceilings, with the eviction cost of row A1, are 90.7% and 87.4%
+       with a shared bus, both stated
      - ``workload`` (FIGURE throughput_pct), ``sharedbus``
    * - DR9
      - Three lanes need two cycles a beat because a bank word has no write
@@ -151,8 +152,14 @@ Testbench runs are named by their ``+test`` value.
        cycles at degree 24 and cap throughput near 91.8%
      - serious
      - An eviction read shares a cycle with a structure beat, which uses no
-       bank
-     - ``workload``
+       bank, or takes a cycle with no beat. This does not give what it
+       claimed: structure beats come in bursts far apart, so most eviction
+       reads wait 8 cycles and then hold ``rready`` low, 5.4 cycles of an R
+       beat per destination at degree 24. The ceiling is 90.7% with
+       independent channels and 87.4% with a shared bus, and the 90% target
+       is met (91.1% on the sustained graph). The specification's Throughput
+       section states both
+     - ``workload``, ``sharedbus``, ``runs/throughput_probe``
    * - A2
      - The slot of an R beat is known only after the tag lookup, so the
        scheduler cannot see a read of the same word one cycle later

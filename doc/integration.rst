@@ -161,17 +161,19 @@ Clocks and resets
    * - Pin
      - Requirement
    * - ``clk``
-     - 1.25 ns, setup uncertainty 35 ps, hold 8 ps
+     - 1.25 ns or slower, setup uncertainty 35 ps, hold 8 ps. It may stop
+       outside reset
    * - ``fab_clk``
-     - 1.6667 ns, asynchronous to ``clk``, setup uncertainty 50 ps, hold
-       8 ps
+     - 1.6667 ns or slower, asynchronous to ``clk`` at any ratio, setup
+       uncertainty 50 ps, hold 8 ps. It may stop outside reset, and
+       transfers across the crossing then wait until it runs again
    * - ``rst_n``
-     - active low, asynchronous assertion, at least 16 ``fab_clk`` cycles
-       (26.7 ns). It is also the AXI4 interface reset, so the controller
-       must be reset with it
+     - active low, asynchronous assertion, at least 16 cycles of the slower
+       clock (26.7 ns at the rated ``fab_clk``). It is also the AXI4
+       interface reset, so the controller must be reset with it
    * - ``fab_rst_n``
-     - active low, asynchronous assertion, at least 16 ``fab_clk`` cycles
-       (26.7 ns)
+     - active low, asynchronous assertion, at least 16 cycles of the slower
+       clock (26.7 ns at the rated ``fab_clk``)
 
 You must keep both clocks running throughout any reset, power-up included,
 because each half of the two clock-crossing FIFOs stops and clears only on

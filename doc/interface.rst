@@ -363,6 +363,9 @@ Ordering
        response has been received. Jobs run one at a time, in stream order
    * - A job's own feature reads and its output writes to one address
      - The order is free. The engine gives no ordering between them
+   * - A job's structure reads (row pointers, indices, weights) and its own
+       output writes to one address
+     - The order is free. The engine gives no ordering between them
    * - Two rows for one destination returned interleaved on R
      - Both are accumulated. The order of the FP32 additions is the order in
        which the beats are accepted on R
@@ -378,6 +381,10 @@ Resets
 Both clocks must run during any reset. Each reset must stay asserted for at
 least 16 ``fab_clk`` cycles (26.7 ns), which covers both synchronizers and
 the clearing of the crossing FIFOs. The specification derives this length.
+Either clock may run below its rated frequency, at any ratio to the other.
+A reset must then last at least 16 cycles of the slower clock. Either clock
+may also stop outside reset, and transfers across the crossing wait until
+it runs again.
 
 .. list-table::
    :header-rows: 1

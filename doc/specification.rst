@@ -326,8 +326,9 @@ Read issue, IDs and tags
 Read requests are granted in this priority: row pointer, index, weight,
 feature. Feature reads leave strictly in edge order, destination by
 destination. At most one request leaves the gather every two cycles. The top
-buffers two requests ahead of its AR port register, so after ``arready`` has
-been low up to three ARs can follow back to back at the port.
+buffers two requests ahead of its AR port register, and the gather's own AR
+output register holds one more while that buffer is full. So after
+``arready`` has been low up to four ARs can follow back to back at the port.
 
 The 64 AXI IDs are shared by structure and feature reads and handed out
 lowest free first by a two-step registered search. An ID is never reused
@@ -580,22 +581,59 @@ channels at up to one beat a cycle each, with read latency drawn from 80 to
 160 cycles and bursts returned whole. Its graph has about 4,096 edges, mean
 in-degree 24 (degrees 0 to 96) and random neighbors. Structure reads then take
 0.19 beats per row on R (an eighth of a beat of indices and a sixteenth of
-weights per edge, and an eighth of a beat of row pointers per destination),
-so the ceiling is 4 / 4.19 = 95.4%. In silicon the pseudo-channel's data bus
-also carries the four W beats of every destination, which lowers the ceiling
-to 91.8% at the same degree. A second run with a shared-bus controller model
-prints its figure without a target.
+weights per edge, and an eighth of a beat of row pointers per destination).
 
-Evictions do not lower either ceiling. Each destination needs four eviction
-reads, and at mean degree 24 each one finds a cycle with a structure beat or
-with no beat, since structure beats alone take 4.6 cycles per destination.
+Evictions cost R cycles as well. Each destination needs four eviction reads
+through the beat pipeline. An eviction read takes a cycle with a structure
+beat or with no beat, but structure beats come in bursts far apart, so most
+eviction reads wait the 8 cycles after which ``rready`` falls for them. An R
+beat is then held off for 5.0 to 5.5 cycles per destination at every degree
+from 8 to 96 (5.4 at degree 24), which is 0.22 cycles per row at degree 24.
+The ceiling of the independent-channel model is therefore
+4 / (4 + 0.19 + 0.22) = 90.7%. In silicon the pseudo-channel's data bus also
+carries the four W beats of every destination, which lowers the ceiling to
+4 / (4.41 + 4 / 24) = 87.4% at the same degree. A second run with such a
+shared-bus controller model prints its figure without a target.
 
-These limits hold at low degree:
+.. list-table:: Uniform-degree graphs, read latency 80 to 160 cycles (``runs/throughput_probe``, runs/throughput_probe.rst)
+   :header-rows: 1
+
+   * - Degree
+     - Independent R and W
+     - Shared bus
+     - R beat held off per destination (independent)
+   * - 4
+     - 74.2%
+     - 67.4%
+     - 4.7 cycles
+   * - 8
+     - 82.8%
+     - 76.3%
+     - 5.0 cycles
+   * - 24
+     - 90.8%
+     - 87.5%
+     - 5.4 cycles
+   * - 48
+     - 93.5%
+     - 91.8%
+     - 5.4 cycles
+   * - 96
+     - 94.9%
+     - 94.1%
+     - 5.5 cycles
+
+The sustained graph, whose degrees vary, reaches 91.1% with independent
+channels and 88.5% with a shared bus.
+
+At low degree the cost of each destination sets the rate. With a read
+latency of 2 to 10 cycles, a job of degree-1 destinations takes 9.2 cycles
+per destination (44% of peak), degree 2 13.3 cycles (61%), degree 3 17.1
+cycles and degree 4 21.6 cycles. These limits add to it:
 
 * The write queue is a single-port macro that needs 8 accesses per
-  destination (four writes and four reads). At degree 1 that is 8 cycles for
-  one row, which halves throughput, and below a mean degree of 2 the write
-  queue sets the rate.
+  destination (four writes and four reads), so no destination takes fewer
+  than 8 cycles.
 * The row-pointer buffer holds two beats (16 destinations), and the walker
   runs at most 16 destinations ahead of read issue. With a read latency of
   ``L`` cycles the walker can pass about 16 destinations every ``L``

@@ -298,6 +298,16 @@ module giau_gre_tb;
     $finish;
   end
 
+  // Count clk cycles and R beats held off by rready
+  longint unsigned clk_cycles = 0;
+  longint unsigned r_held_cycles = 0;
+
+  always @(posedge clk) begin
+    clk_cycles <= clk_cycles + 1;
+    if (rvalid && !rready)
+      r_held_cycles <= r_held_cycles + 1;
+  end
+
   // Test sequences; a class keeps Verilator from inlining every task at each call
   class Runs;
 
@@ -710,7 +720,31 @@ module giau_gre_tb;
       logic [7:0] tag;
       real percent;
       longint unsigned span;
-      workload_degrees(degrees);
+      longint unsigned job_cycles;
+      longint unsigned held_cycles;
+      int degree;
+      int latency;
+      bit probe;
+
+      // Take a uniform degree or another read latency for a probe run
+      probe = 0;
+      if ($value$plusargs("workload_degree=%d", degree)) begin
+        probe = 1;
+        degrees.delete();
+        repeat (degree > 0 ? 4096 / degree : 1024)
+          degrees.push_back(degree);
+      end else begin
+        workload_degrees(degrees);
+      end
+      if ($value$plusargs("latency_min=%d", latency)) begin
+        probe = 1;
+        u_memory.latency_min = latency;
+      end
+      if ($value$plusargs("latency_max=%d", latency)) begin
+        probe = 1;
+        u_memory.latency_max = latency;
+      end
+
       edges = random_graph(32'h0010_0000, 32'h0020_0FA0, 32'h0030_0F60, 32'h0100_0000, 0, degrees, 8192);
       if (shared)
         note($sformatf("sustained graph: %0d destinations, %0d edges, one data bus for R and W", degrees.size(),
@@ -720,8 +754,12 @@ module giau_gre_tb;
       set_bases(32'h0010_0000, 32'h0020_0FA0, 32'h0030_0F60, 32'h0100_0000, 32'h0200_0000);
       u_memory.shared_bus = shared;
       u_scoreboard.clear_throughput();
+      job_cycles = clk_cycles;
+      held_cycles = r_held_cycles;
       tag = send_job(0, degrees.size());
       await_job(tag, 150_000.0);
+      job_cycles = clk_cycles - job_cycles;
+      held_cycles = r_held_cycles - held_cycles;
       span = u_scoreboard.last_feature_cycle - u_scoreboard.first_feature_cycle + 1;
       percent = 100.0 * (real'(u_scoreboard.feature_beats) / 4.0) * (16.0 / LANES) / real'(span);
       note($sformatf("%0d feature rows in %0d cycles", u_scoreboard.feature_beats / 4, span));
@@ -733,10 +771,13 @@ module giau_gre_tb;
         $display("FIGURE throughput_pct %0.2f", percent);
 
         // Hold the sustained graph to the required 90% of peak
-        if (percent < 90.0)
+        if (!probe && percent < 90.0)
           fail($sformatf("workload: throughput %0.2f%% of peak, at least 90%% required", percent));
       end
       $display("FIGURE cycles %0d", span);
+      note($sformatf("%0d destinations: %0.2f job cycles and %0.2f cycles of an R beat held off by rready each",
+                     degrees.size(), real'(job_cycles) / real'(degrees.size()),
+                     real'(held_cycles) / real'(degrees.size())));
       check_idle_registers();
     endtask
 

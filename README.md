@@ -58,7 +58,7 @@ freeze is declared below.
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Sustained throughput (`bench_throughput_pct`) | at least 90% of one row per 4 cycles | 91.10% (91.36% before the bench's clock phase was drawn from the seed) | `signoff run signoff/giau_gre.toml`, top of 5f043a2 (RTL of 60c25f5) |
-| Shared-bus throughput (no target) | ceiling 91.8% | 88.54% | same |
+| Shared-bus throughput (no target) | ceiling 87.4% at degree 24 (specification, Throughput) | 88.54% | same |
 | Bench runs on RTL and on the routed netlists (gatesim) | all pass | 11 of 11 on RTL; gate-level runs (gatesim) pass at every level | same for the top; the partitions' runs at 7142846 |
 | Coverage, lines and branches | 90% | passed (3 of 3 items) | same |
 | Mutants, all and control draws | 26 of 30, 14 of 20 | 28 of 30, 16 of 20; of the six survivors, three are proved invisible at the ports, one is never reached (proved invariants, argued bound), two are argued by reading | `signoff run --only bench,mutants,coverage`, bench of 13bbb8c, see runs/mutants.rst |
