@@ -222,7 +222,9 @@ of count 0 reads and writes nothing and is answered as soon as it starts,
 with status 0 and value 0. The status of a job is the highest error seen
 while it ran: 7 over 6 over 5. A job starts only when the previous job's
 response has been sent to the response FIFO or dropped by a reset of that
-FIFO, the FIFO has a free place, and no register answer waits for one. With
+FIFO, the FIFO has a free place, and no register answer waits for one.
+While a job is offered, register answers wait, so none takes the place that
+the job found. With
 ``rsp_ready`` held low, at most five jobs therefore start and finish, and
 every answer leaves in the order given above.
 
@@ -307,10 +309,12 @@ was parsed.
 Each finished job gets a number, the value that ``STATUS`` bits 31:24 take
 when it finishes, and its tag and status are written to ``JOB_LOGk`` with
 ``k`` its number modulo 8. An entry is overwritten by the job eight numbers
-later. Eight entries cover every job whose response a ``fab_rst_n`` can
-drop: four responses in the crossing, one on ``rsp_data``, one completion
-waiting for a free place, and the two queued jobs, which can start and
-finish while the response FIFO is held in reset. After a ``fab_rst_n``,
+later. A ``fab_rst_n`` can drop the responses of at most seven jobs, so
+eight entries cover them all. Because a job starts only with a free place,
+at most five job responses wait in the crossing and on ``rsp_data``, or
+four, a register answer and one completion waiting behind them, and the
+running job and the two queued ones can finish while the response FIFO is
+held in reset. After a ``fab_rst_n``,
 read ``STATUS`` and then the entries of the last eight numbers, and compare
 each entry's number with the one you expect.
 

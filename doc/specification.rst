@@ -479,7 +479,8 @@ The configuration decoder keeps two queued jobs besides the running one.
 Each queue entry copies every base register when the job's payload word is
 taken. The head job is offered to the gather only when no job is running,
 the previous completion has been pushed into the response FIFO or dropped,
-the FIFO is not full and no parser answer waits. So a job issues no read
+the FIFO is not full and no parser answer waits, and the parser answers
+nothing while the job is offered. So a job issues no read
 before the previous job's last write response, and its completion never
 overtakes an older answer. A job starts in the cycle after the gather takes
 it.
@@ -497,11 +498,12 @@ dropped, so no completion waits on a ``fab_rst_n`` in progress.
 
 The job log keeps the number, tag and status of the last eight finished
 jobs, one entry per number modulo 8, in flops reset only by ``rst_n``. A
-``fab_rst_n`` can drop at most eight completions: four in the response
-FIFO, one in the ``rsp`` port register, one waiting in the decoder while the
-FIFO is full, and the two queued jobs', which can run while the FIFO is
-held in reset. No other job can run then, because the same reset clears the
-command FIFO and the parser.
+``fab_rst_n`` can drop at most seven completions. A job starts only with a
+free place, so the response FIFO and the ``rsp`` port register hold at most
+five completions, or four and a parser answer with one more completion
+waiting in the decoder. The running job and the two queued ones can then
+finish while the FIFO is held in reset. No other job can run then, because
+the same reset clears the command FIFO and the parser.
 
 Throughput
 ----------

@@ -170,6 +170,8 @@ module gre_config (
   assign log_index = index[2:0];
 
   // Decide what to do with the word at the FIFO head
+  // An answer also waits while a job is offered, so that it cannot take the
+  // place in the response FIFO that the offer found free.
   always_comb begin
     word_ready = 1'b0;
     answer_now = 1'b0;
@@ -189,7 +191,7 @@ module gre_config (
           answer_now = 1'b1;
         end
         if (answer_now)
-          word_ready = word_valid & ~resp_valid;
+          word_ready = word_valid & ~resp_valid & ~job_valid;
         else
           word_ready = word_valid;
       end
@@ -200,7 +202,7 @@ module gre_config (
       default: begin
         answer_now = (skip_count == 4'd1);
         if (answer_now)
-          word_ready = word_valid & ~resp_valid;
+          word_ready = word_valid & ~resp_valid & ~job_valid;
         else
           word_ready = word_valid;
       end
