@@ -6,7 +6,8 @@ worked cases for ordinary operation, for limits, errors and mode changes, and
 for the budgets. A second reading of the plan added cases R1 to R6. Cases A1 to
 A4 came up while the partition interfaces were fixed, and B1 and B2 at the
 closure of the base revision, before its routed database was frozen for the
-second revision. Each row gives the
+second revision. Cases C1 to C4 are defects found at the block's ports and
+in the second revision's constraints after release 1.0. Each row gives the
 failing case, its severity, the fix, and the test or run that covers it.
 Testbench runs are named by their ``+test`` value.
 
@@ -209,3 +210,43 @@ Testbench runs are named by their ``+test`` value.
      - ``checks/flat_timing`` on the sign-off netlists and parasitics at SS
        and FF (runs/seventh_pass.rst); the attempts in runs/seventh_pass.rst,
        runs/eighth_pass.rst and runs/eleventh_pass.rst
+   * - C1
+     - A job whose edge stream ends in the last beat below 2^32 (rowptr
+       0xFFFFFFEE to 0xFFFFFFF1) wraps the edge fetch's beat count to 0, and
+       16 more four-beat weight reads (and index reads for ends above
+       0xFFFFFFF8) go to the bottom of the arrays, 2 to 4 KB outside them
+     - serious
+     - The next beat's number has one bit more than a beat number
+     - ``degrees`` (every AR beat of four such jobs against the beats that
+       the job may read), index queue proofs (``make check-gather-proofs``)
+   * - C2
+     - A parser answer held with ``rsp_ready`` low is overtaken by the
+       completion of a job that starts behind it, a sixth job starts when
+       five completions already fill the crossing and ``rsp_data``, and a
+       read parsed in a job's last cycle leaves after the job's response
+       with the count from before the job
+     - serious
+     - Answers and completions are merged by age, a job is offered only with
+       a free place and no held answer, answers wait while a job is offered,
+       and a read in a job's last cycle sees ``STATUS`` and the job log as
+       they are after the job
+     - ``jobs`` (a read swept over ten cycles around a job's end, held
+       answers in three variants, twelve jobs with ``rsp_ready`` low)
+   * - C3
+     - Responses dropped by ``fab_rst_n`` leave only the last finished job's
+       tag and status readable, so an earlier job's write error is lost
+     - serious
+     - A job log of eight entries (``JOB_LOG0`` to ``JOB_LOG7``), reset only
+       by ``rst_n``, covers the at most seven jobs whose responses a
+       ``fab_rst_n`` can drop
+     - ``reset_fab`` (two and seven dropped jobs with errors), ``reset_clk``
+       (log cleared by ``rst_n``), ``errors`` (log registers read-only)
+   * - C4
+     - The second revision's constraints and limits timed ``wready`` at
+       500 ps and ``rready`` and ``bready`` at 500 ps, weaker than the
+       budgets of 625 and 650 ps that apply to each group in both directions
+     - serious
+     - Both constraint files and the limits of the second revision set 625
+       and 650 ps on those pins, and the ECO script reports each pin's slack
+     - ``signoff run signoff/giau_gre_eco.toml`` (``slack``), the ECO
+       script's extraction
