@@ -102,3 +102,6 @@ gre_gather,clean-d42a369,signoff (make signoff; 6_final.def as recorded),70.6,0,
 giau_gre,clean-d42a369,signoff (make signoff; 6_final.def as recorded),66.4,0,1.3,0,0,3735.1,d42a369
 giau_gre_eco,clean-d42a369,eco (whole run in make signoff; 6_final.def as eco14),26.3,0,1.1,0,0,,d42a369
 giau_gre_eco,clean-d42a369,signoff (make signoff),28.8,0,1.1,0,0,3876.6,d42a369
+gre_tile,mended-fc1ab6c,signoff (6_final.def as recorded; SIGNOFF PASS),58.5,0,6.9,0,0,1703.9,fc1ab6c
+gre_gather,mended-fc1ab6c,signoff (SIGNOFF FAIL: electrical; slew 335 ps on net2701),71.7,0,3.8,0,0,4774.5,fc1ab6c
+giau_gre,mended-fc1ab6c,6_1_grt (stopped: GRT-0116 after the clock balance),-59.5,-1739.1,-46.5,,,,fc1ab6c
