@@ -12,6 +12,23 @@ macros.
 
 ![Top level after routing](runs/giau_gre_final.png)
 
+**State of this commit.** The RTL here mends four defects found at the
+ports after release 1.0 (design review rows C1 to C3): structure reads past
+the end of an edge stream that ends just below 2^32, responses that could
+leave out of order or with a stale `STATUS`, a job started with no place
+left for its response, and job status lost when `fab_rst_n` drops
+responses (now kept in the job log `JOB_LOG0` to `JOB_LOG7`). The second
+revision's constraints now time `wready` at 625 ps and `rready` and
+`bready` at 650 ps (row C4). Every bench run passes on the mended RTL, and
+the new tests fail on the RTL of release 1.0. The layouts of the mended RTL
+are not finished, so it is **not signed off**: the tile came out byte for
+byte as recorded and reads `SIGNOFF PASS`; the gather routed clean but
+fails sign-off's slew check on one net (335 ps against 320 ps); the top
+stopped at global routing after a wider clock tree; the second revision has
+not been rebuilt on the new base (runs/thirteenth_pass.rst). The rest of
+this page and the table below describe the layouts of release 1.0, whose
+RTL has those defects.
+
 Every level of the base revision is routed to GDS and signed off by a full
 `signoff run`: the
 tile, the gather and the top each read `SIGNOFF PASS`, with the outline
@@ -38,8 +55,8 @@ uninterrupted from 06:52 to 12:44 on 2026-12-27 and passed: it rebuilt all
 three base layouts and the second revision's layout byte for byte as
 recorded (6_final.def of each), every level of both revisions read
 `SIGNOFF PASS`, and every own check of both revisions passed
-(runs/twelfth_pass.rst). Later commits change only the records and this
-README. One aim is not met and stays open (see Open): flat clk insertion
+(runs/twelfth_pass.rst). Later commits mend its RTL and documents, as
+the state paragraph above says, and are not released. One aim is not met and stays open (see Open): flat clk insertion
 of 587.8 ps against an aim of 580 ps, inside the specification's 595 ps.
 runs/ holds the records: runs/first_pass.rst for
 the tile, runs/second_pass.rst for the gather, runs/fifth_pass.rst and
@@ -110,14 +127,24 @@ a clean checkout of the release commit d42a369 (runs/twelfth_pass.rst). The own 
 signoff` take the second revision too (`--revision eco`, `make
 own-checks-eco`, `make signoff-giau_gre_eco`).
 
-**RTL freeze** is declared on the RTL of commit 60c25f5, unchanged through
-this pass: the routed runs called for no RTL change (every miss below is
-physical). From here on an RTL change needs a reason from a report,
-a review or a failing test. The outline at freeze: die 324.432 x 206.52 um,
+**RTL freeze** is declared again on the RTL of commit befe092, which mends
+the defects of rows C1 to C3 of the design review; release 1.0 was frozen
+on the RTL of 60c25f5. An RTL change needs a reason from a report, a review
+or a failing test. The outline at freeze: die 324.432 x 206.52 um,
 tile 98.064 x 91.26 um, gather 94.824 x 125.55 um.
 
 Open:
 
+- The mended RTL is not yet laid out and signed off at the top and in the
+  second revision (runs/thirteenth_pass.rst). The top's clock tree came out
+  at 501 to 646 ps (skew 145 ps) after the tree builder, against 519 to
+  581 ps for release 1.0; the gate balancing settled at 115 ps of spread,
+  and the routing stage's clock balance then overflowed global routing
+  (GRT-0116). The cause of the wider tree is not found. The gather fails
+  sign-off's slew check on the 53 loads of one net (`signoff/pending`).
+  The second revision's script, its kept-net rules and the new ready
+  budgets have not run on a new base, and `make signoff`, the own checks
+  and `make handoff` have not run on the mended RTL.
 - Flat clk insertion is 587.8 ps against the specification's 595 ps, and
   the aim of 580 ps is not met after three attempts at the cause, so it
   stays pending with that figure. A double-width trunk (600.4 ps) and a
@@ -153,7 +180,8 @@ Open:
   keeps the 256 slots of the specification; the bench reaches slots 0 to 85
   twice and fails on a first-touch clear broken for slot 80 or for slots 64
   and up.
-- `signoff/pending` is empty: no sign-off item is open on either revision.
+- `signoff/pending` lists the gather's slew miss on the mended RTL.
+  Release 1.0 had no open sign-off item on either revision.
 
 Noted and left as it is: global routing puts leaf clock nets on M2 and M3,
 since OpenROAD limits only clock nets that drive no register to the clock
