@@ -107,8 +107,15 @@ incremental global route after its moves overflowed. With the tree's
 estimate on M5, the latest registers after the tree are the beat counters
 ``u_beat_sched.beat_count[*]``, whose 64 clock gates of four registers each
 carry two leaf buffers apiece, and the same counters held the latest
-register of release 1.0 (587.8 ps). The cause of the wider tree is not
-found yet.
+register of release 1.0 (587.8 ps). A read of the tree stage's database
+(placement estimate, clock wires on M5, SS) puts the ungated registers at
+583 to 695 ps (mean 631.5 ps) and 62 clock gates' registers 40 to 86 ps
+later than that mean. The latest 20, each a gate of four beat-counter
+registers at x = 190 to 207 um, y = 51 to 60 um, all hang on one tree net,
+``clknet_2_0_0_clk_regs``, reached at about 610 ps at their clock pins, and
+the gate balancing found no earlier tap near them. Why the tree builder
+left that net so late in this layout (it also inserted 115 delay buffers to
+balance clk) is not found yet.
 
 Not run
 -------

@@ -78,7 +78,9 @@ if {!$restart} {
   # The top takes 25 ps of hold, as after its tree (see cts.tcl).
   set hold_margin [expr {[info exists ::env(HOLD_MARGIN)] ? $::env(HOLD_MARGIN) : ($level eq "giau_gre" ? 25 : 10)}]
   set setup_margin [expr {[info exists ::env(SETUP_MARGIN)] ? $::env(SETUP_MARGIN) : 20}]
-  repair_design -max_wire_length 120
+  # Repair slew with a 10% margin, since sign-off's extraction reads a long net's far loads above
+  # this estimate: the gather's net2701 read 305 ps here and 335 ps at sign-off (limit 320 ps).
+  repair_design -max_wire_length 120 -slew_margin 10
   for {set round 0} {$round < 3} {incr round} {
     repair_timing -setup -setup_margin $setup_margin -skip_vt_swap -skip_crit_vt_swap -repair_tns 100
     unset_dont_use [get_lib_cells HB*_ASAP7_75t_R]
