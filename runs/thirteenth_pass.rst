@@ -117,6 +117,27 @@ the gate balancing found no earlier tap near them. Why the tree builder
 left that net so late in this layout (it also inserted 115 delay buffers to
 balance clk) is not found yet.
 
+Slew margin at global route
+---------------------------
+
+At the global-route estimate the loads of ``net2701`` read 300 to 306 ps
+(``estimate_parasitics -global_routing`` on the gather's tree-stage
+database, the stage's own settings), against 335 ps at sign-off. The
+routing stage's ``repair_design`` now keeps a 10% slew margin (7bc19cc).
+Run again from the routing stage, the gather's repair found the net::
+
+   [INFO RSZ-0034] Found 1 slew violations.
+   [INFO RSZ-0038] Inserted 11 buffers in 11 nets.
+   [INFO FLW-0073] 6_1_grt: setup_slack_SS_ps 48.8 hold_slack_SS_ps 22.9 setup_slack_FF_ps 246.9 hold_slack_FF_ps 7.4 tns_ps 0.0 overflow 0
+
+(the first run had inserted 10 buffers on long wires and found no slew
+violation). The tile's routing stage, run again with the margin, found no
+slew violation, and its routed database came out the same, so its later
+stages did not run again and its layout stays b3813a0e. The gather's
+detailed routing was still running at the end of this pass (1,485
+violations after its second iteration), so its new layout has no sign-off
+yet, and the build folder still holds the first layout's finished stages.
+
 Not run
 -------
 

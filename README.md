@@ -140,8 +140,13 @@ Open:
   at 501 to 646 ps (skew 145 ps) after the tree builder, against 519 to
   581 ps for release 1.0; the gate balancing settled at 115 ps of spread,
   and the routing stage's clock balance then overflowed global routing
-  (GRT-0116). The cause of the wider tree is not found. The gather fails
-  sign-off's slew check on the 53 loads of one net (`signoff/pending`).
+  (GRT-0116). About 60 clock gates of four registers each, among them the
+  beat counters' gates, hang on one tree net reached late, with no earlier
+  tap near them; why the tree builder left it so is not found. The
+  gather's first layout fails sign-off's slew check on the 53 loads of one
+  net (335 ps against 320 ps, `signoff/pending`); the routing stage now
+  keeps a 10% slew margin, which buffers that net, and the gather's layout
+  with it is not finished.
   The second revision's script, its kept-net rules and the new ready
   budgets have not run on a new base, and `make signoff`, the own checks
   and `make handoff` have not run on the mended RTL.
