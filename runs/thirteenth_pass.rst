@@ -145,4 +145,10 @@ The top's layout, its sign-off and the base's own checks; ``make eco`` on a
 new base, so the second revision's script, its kept-net rules (the rules
 for release 1.0's two nets, which should stop the script on a new base) and
 the new ready budgets have not run; ``make handoff``; a clean ``make
-signoff``.
+signoff``. The kept-net rule procedure alone, taken out of the script and
+run on the mended top's tree-stage database (which has no signal wires yet),
+stopped on the first rule as it should::
+
+   [ERROR FLW-0217] Revision: keep rule r_data_scan_enable (BUF*/Y to *r_data*/SE on M3 at 155.2 14.5 um) matches 0 nets of this base (), where it must match one.
+
+It has not been run on a routed base.
