@@ -67,6 +67,11 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_latency "tree"
 
+# Repair the tree where the level has its own steps for it
+foreach hook [lsort [glob -nocomplain flow/$level/cts/*.tcl]] {
+  source $hook
+}
+
 # Find the tree nets that a clock pin can be moved to
 # A tap is a net driven by a clock buffer and reached from the clock port through buffers only,
 # so moving a pin between taps never changes which clock or gate drives it.

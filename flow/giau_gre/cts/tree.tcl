@@ -1,0 +1,152 @@
+# Clock tree repairs of the top
+#
+# Sourced by the tree stage right after the tree builder, ahead of the gate balancing. Both repairs
+# change only the clock nets that the tree builder made.
+
+# Hang the registers of small clock gates on the gate itself
+# Under a gate of a few registers the tree builder still builds a tree: on the build of befe092
+# each of the top's 64 beat-counter gates drove its four registers through three buffers, which
+# put them about 95 ps behind the gate's clock pin (tree stage's database, placement estimate).
+# A gate with at most flatten_sinks registers, all within flatten_reach um of it, drives them
+# itself, and its buffers are removed; the gate balancing below then places the gate on the tap
+# that its registers need.
+set flatten_sinks 8
+set flatten_reach 25.0
+set flattened 0
+set flattened_buffers 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set gclk [[$inst findITerm GCLK] getNet]
+  if {$gclk eq "NULL"} {
+    continue
+  }
+  set sinks {}
+  set buffers {}
+  set pending [list $gclk]
+  set plain 1
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      set master [[$load getMaster] getName]
+      if {[string match BUF* $master]} {
+        lappend buffers $load
+        set output [[$load findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend pending $output
+        }
+      } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+        lappend sinks $iterm
+      } else {
+        set plain 0
+      }
+    }
+  }
+  if {!$plain || [llength $buffers] == 0 || [llength $sinks] == 0 || [llength $sinks] > $flatten_sinks} {
+    continue
+  }
+  lassign [$inst getLocation] gate_x gate_y
+  set near 1
+  foreach iterm $sinks {
+    lassign [[$iterm getInst] getLocation] x y
+    if {[ord::dbu_to_microns [expr {abs($x - $gate_x) + abs($y - $gate_y)}]] > $flatten_reach} {
+      set near 0
+    }
+  }
+  if {!$near} {
+    continue
+  }
+  foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect $gclk
+  }
+  set outputs {}
+  foreach buffer $buffers {
+    lappend outputs [[$buffer findITerm Y] getNet]
+    odb::dbInst_destroy $buffer
+  }
+  foreach output $outputs {
+    if {$output ne "NULL" && [llength [$output getITerms]] == 0 && [llength [$output getBTerms]] == 0} {
+      odb::dbNet_destroy $output
+    }
+  }
+  incr flattened
+  incr flattened_buffers [llength $buffers]
+}
+utl::info FLW 69 "Hung the registers of $flattened clock gates on the gate, removing $flattened_buffers tree buffers."
+estimate_parasitics -placement
+
+# Move tree buffers to the middle of their loads
+# The tree builder places each buffer of its upper levels at a branch point of an H-tree drawn over
+# the registers' bounding box, and on the top, where the registers lie in the channels and along
+# the edges around the partitions, some of those points are far from the buffers that they drive:
+# at the build of befe092, two third-level buffers at x = 120 um drove 19 and 15 leaf buffers at
+# x = 160 to 218 um, whose registers came 60 to 100 ps after the rest. A tree buffer with two or
+# more loads whose centre lies more than relocate_distance um away is moved to that centre, unless a
+# macro covers it, and legalized with the other new cells at the end of the stage.
+set relocate_distance 20.0
+set relocated {}
+set relocate_macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend relocate_macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![string match BUF* $master] || ![regexp {^(clkbuf|delaybuf|wire)} [$inst getName]]} {
+    continue
+  }
+  set output [[$inst findITerm Y] getNet]
+  if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] < 2} {
+    continue
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach load $loads {
+    lassign [$load getAvgXY] found x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set centre_x [expr {$sum_x / [llength $loads]}]
+  set centre_y [expr {$sum_y / [llength $loads]}]
+  lassign [$inst getLocation] x y
+  if {[ord::dbu_to_microns [expr {abs($x - $centre_x) + abs($y - $centre_y)}]] <= $relocate_distance} {
+    continue
+  }
+  set covered 0
+  foreach macro $relocate_macros {
+    lassign $macro x0 y0 x1 y1
+    if {$centre_x >= $x0 && $centre_x <= $x1 && $centre_y >= $y0 && $centre_y <= $y1} {
+      set covered 1
+    }
+  }
+  if {$covered} {
+    continue
+  }
+  lappend relocated [list [$inst getName] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] \
+    [ord::dbu_to_microns $centre_x] [ord::dbu_to_microns $centre_y]]
+  $inst setLocation $centre_x $centre_y
+}
+foreach move $relocated {
+  utl::info FLW 70 "Moved tree buffer [lindex $move 0] from ([format %.1f [lindex $move 1]], [format %.1f [lindex $move 2]])\
+    to ([format %.1f [lindex $move 3]], [format %.1f [lindex $move 4]]) um, the middle of its loads."
+}
+estimate_parasitics -placement
+report_latency "tree repaired"
