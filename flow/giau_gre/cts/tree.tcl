@@ -79,7 +79,7 @@ foreach inst [$block getInsts] {
   incr flattened
   incr flattened_buffers [llength $buffers]
 }
-utl::info FLW 69 "Hung the registers of $flattened clock gates on the gate, removing $flattened_buffers tree buffers."
+utl::info FLW 100 "Hung the registers of $flattened clock gates on the gate, removing $flattened_buffers tree buffers."
 estimate_parasitics -placement
 
 # Move tree buffers to the middle of their loads
@@ -145,8 +145,133 @@ foreach inst [$block getInsts] {
   $inst setLocation $centre_x $centre_y
 }
 foreach move $relocated {
-  utl::info FLW 70 "Moved tree buffer [lindex $move 0] from ([format %.1f [lindex $move 1]], [format %.1f [lindex $move 2]])\
+  utl::info FLW 101 "Moved tree buffer [lindex $move 0] from ([format %.1f [lindex $move 1]], [format %.1f [lindex $move 2]])\
     to ([format %.1f [lindex $move 3]], [format %.1f [lindex $move 4]]) um, the middle of its loads."
 }
 estimate_parasitics -placement
+
+# Gather the clk port's loads at its farthest one
+# The tree builder hung two trees on the clk port: the partitions' and the clock gates' tree, whose
+# root stood 125 um from the port, and the registers' tree behind a chain of delay buffers stacked
+# beside the port. Between the port and that root lies the south-west tile, which no horizontal
+# clock wire can cross, so on the build of befe092 the global route ran the port's wire 226 um
+# round it and read that tree 47 ps later than the placement estimate, which the gate balancing
+# had balanced to. With every load of the port's net at the farthest one, that wire is common to
+# both trees. A load moves with the delay buffers that follow it one by one within 5 um, so that no
+# new long wire opens inside the chain. fab_clk's tree stays beside its port in the west channel.
+set port_net [[$block findBTerm clk] getNet]
+set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+set far ""
+foreach iterm [$port_net getITerms] {
+  lassign [[$iterm getInst] getLocation] x y
+  set distance [expr {abs($x - $port_x) + abs($y - $port_y)}]
+  if {$far eq "" || $distance > $far_distance} {
+    set far [$iterm getInst]
+    set far_distance $distance
+  }
+}
+if {$far ne "" && [ord::dbu_to_microns $far_distance] > $relocate_distance} {
+  lassign [$far getLocation] far_x far_y
+  foreach iterm [$port_net getITerms] {
+    set inst [$iterm getInst]
+    if {$inst eq $far} {
+      continue
+    }
+    set group [list $inst]
+    while {[string match BUF* [[$inst getMaster] getName]]} {
+      set output [[$inst findITerm Y] getNet]
+      set next ""
+      foreach load [$output getITerms] {
+        if {![$load isOutputSignal]} {
+          lappend next [$load getInst]
+        }
+      }
+      if {[llength $next] != 1 || ![string match BUF* [[[lindex $next 0] getMaster] getName]]} {
+        break
+      }
+      lassign [$inst getLocation] x y
+      lassign [[lindex $next 0] getLocation] next_x next_y
+      if {[ord::dbu_to_microns [expr {abs($x - $next_x) + abs($y - $next_y)}]] > 5.0} {
+        break
+      }
+      set inst [lindex $next 0]
+      lappend group $inst
+    }
+    foreach inst $group {
+      $inst setLocation $far_x $far_y
+    }
+    utl::info FLW 102 "Moved [llength $group] clock buffers from the clk port to [$far getName],\
+      [format %.1f [ord::dbu_to_microns $far_distance]] um from the port: [lmap inst $group {$inst getName}]."
+  }
+  estimate_parasitics -placement
+  report_latency "port loads gathered"
+}
+
+# Take delay buffers out of the registers' chain down to the planned latency
+# The tree builder delays the registers' tree to the partitions' registers with a chain of delay
+# buffers between the port and the tree's root. With the port's wire now ahead of that chain, the
+# top's registers came out at a mean of 566 ps on the build of befe092, against the 515 ps that
+# the root chain below aims at (the insertion limit through the hierarchy, see there), which only
+# adds buffers. Delay buffers of one load on the way from the port to an ungated register are
+# taken out, the one nearest the port first, while the mean lies more than half a buffer's delay
+# above the aim.
+set trim_target [expr {[info exists ::env(TOP_LATENCY)] ? $::env(TOP_LATENCY) : 515}]
+set trim_step 8
+set trimmed {}
+set chain {}
+dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  if {[$inst getMaster] eq "NULL" || [[$inst getMaster] isBlock]} {
+    continue
+  }
+  set net [[$inst findITerm CLK] getNet]
+  set path {}
+  set gated 0
+  while {$net ne "NULL"} {
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      break
+    }
+    set cell [$driver getInst]
+    if {[string match ICG* [[$cell getMaster] getName]]} {
+      set gated 1
+      break
+    }
+    if {[string match delaybuf* [$cell getName]] && [llength [[[$cell findITerm Y] getNet] getITerms]] == 2} {
+      set path [linsert $path 0 $cell]
+    }
+    set net [[$cell findITerm A] getNet]
+  }
+  if {!$gated} {
+    set chain $path
+    break
+  }
+}
+while {[llength $chain] > 0} {
+  set mean [lindex [dict get [report_latency "registers' chain"] clk SS] 1]
+  if {$mean <= $trim_target + $trim_step} {
+    break
+  }
+  set buffer [lindex $chain 0]
+  set chain [lrange $chain 1 end]
+  set input [[$buffer findITerm A] getNet]
+  set output [[$buffer findITerm Y] getNet]
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  lappend trimmed [$buffer getName]
+  odb::dbInst_destroy $buffer
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbNet_destroy $output
+  estimate_parasitics -placement
+}
+utl::info FLW 103 "Took [llength $trimmed] delay buffers out of the registers' chain: $trimmed."
 report_latency "tree repaired"
