@@ -214,13 +214,16 @@ if {$far ne "" && [ord::dbu_to_microns $far_distance] > $relocate_distance} {
 # buffers between the port and the tree's root. With the port's wire now ahead of that chain, the
 # top's registers came out at a mean of 566 ps on the build of befe092, against the 515 ps that
 # the root chain below aims at (the insertion limit through the hierarchy, see there), which only
-# adds buffers. Delay buffers of one load on the way from the port to an ungated register are
-# taken out, the one nearest the port first, while the mean lies more than half a buffer's delay
-# above the aim.
+# adds buffers. Delay buffers of one load on the way from the port to the ungated registers are
+# taken out, the one nearest the port first, while those registers' mean lies more than half a
+# buffer's delay above the aim. The mean is that of the ungated registers, since the gate
+# balancing below brings the gated ones to it: with the mean of all registers, a build of 0186526
+# ended the balancing at 458 ps, and the root chain then delayed the partitions' pins as well.
 set trim_target [expr {[info exists ::env(TOP_LATENCY)] ? $::env(TOP_LATENCY) : 515}]
 set trim_step 8
 set trimmed {}
 set chain {}
+set ungated {}
 dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
   set inst [sta::sta_to_db_inst [$pin instance]]
   if {[$inst getMaster] eq "NULL" || [[$inst getMaster] isBlock]} {
@@ -245,12 +248,26 @@ dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::m
     set net [[$cell findITerm A] getNet]
   }
   if {!$gated} {
-    set chain $path
-    break
+    dict set ungated [$inst getName] 1
+    if {[llength $path] > [llength $chain]} {
+      set chain $path
+    }
   }
 }
-while {[llength $chain] > 0} {
-  set mean [lindex [dict get [report_latency "registers' chain"] clk SS] 1]
+proc ungated_mean {names} {
+  set sum 0.0
+  set count 0
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+    if {[dict exists $names [[sta::sta_to_db_inst [$pin instance]] getName]]} {
+      set sum [expr {$sum + [dict get $corners SS] * 1e12}]
+      incr count
+    }
+  }
+  return [expr {$sum / $count}]
+}
+while {[llength $chain] > 0 && [dict size $ungated] > 0} {
+  set mean [ungated_mean $ungated]
+  utl::info FLW 104 "Ungated registers' mean latency [format %.0f $mean] ps at SS, [llength $chain] delay buffers left in their chain."
   if {$mean <= $trim_target + $trim_step} {
     break
   }
