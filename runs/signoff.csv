@@ -35,18 +35,18 @@ giau_gre_eco,wire_length_um,314698
 gre_gather,bench_cycles,17984
 gre_gather,bench_shared_bus_throughput_pct,88.54
 gre_gather,bench_throughput_pct,91.1
-gre_gather,cell_area_um2,4774.47
+gre_gather,cell_area_um2,4774.85
 gre_gather,core_area_um2,11745.9
 gre_gather,die_area_um2,11905.2
 gre_gather,excepted_endpoints,0
 gre_gather,exceptions,3
-gre_gather,hold_slack_ns,0.003844
+gre_gather,hold_slack_ns,0.004854
 gre_gather,period_ns,1.25
-gre_gather,power_mw,21.5824
-gre_gather,setup_slack_ns,0.071698
+gre_gather,power_mw,21.5928
+gre_gather,setup_slack_ns,0.075188
 gre_gather,synth_cells,27280
 gre_gather,timed_endpoints,32126
-gre_gather,wire_length_um,210236
+gre_gather,wire_length_um,210290
 gre_tile,bench_cycles,17984
 gre_tile,bench_shared_bus_throughput_pct,88.54
 gre_tile,bench_throughput_pct,91.1
