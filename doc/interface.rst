@@ -50,7 +50,9 @@ edge in the order of the pin-order file (``flow/pins/pin_order.tcl``).
      - out, in, out
      - 66
      - fab_clk
-     - Response words, valid/ready
+     - Response words, valid/ready. Once ``rsp_valid`` is high, it stays
+       high and ``rsp_data`` stays unchanged until the word is taken, except
+       that a reset ends it
    * - ``m_axi_ar*``
      - out (``arready`` in)
      - 65
@@ -374,8 +376,9 @@ Ordering
      - Both are accumulated. The order of the FP32 additions is the order in
        which the beats are accepted on R
    * - A register read while a job runs
-     - Answered at once with the current value, unless a job packet ahead of
-       it waits for room in the job queue
+     - Answered at once with the current value: at the rated clocks within
+       12 ``fab_clk`` cycles of the read's word while responses are taken,
+       unless a job packet ahead of it waits for room in the job queue
    * - A register read parsed in the cycle in which a job finishes
      - The job's response goes first, and the read's value counts the job
 
@@ -408,7 +411,11 @@ it runs again.
      - Every ``fab_clk`` control flop, both halves of both crossing FIFOs,
        and the packet parser
      - A partly received packet is dropped, and the first word taken
-       after the reset is a header. A running or queued job
+       after the reset is a header. Command words that the parser has not
+       taken are discarded, whole packets included, and so is a word taken
+       at the first ``fab_clk`` edge after ``fab_rst_n`` asserts, with its
+       packet. With the parser not held, it takes a word within 6
+       ``fab_clk`` cycles of the word's transfer at the port. A running or queued job
        continues. Every response not yet taken on ``rsp`` is discarded, and
        so is every response produced while the response FIFO is held in
        reset, completions included. A job that finishes after that sends its
@@ -428,8 +435,12 @@ of its packet, and an AXI4 beat taken there is discarded. Every one of these
 outputs is undefined until that first edge, so at power-up both clocks must
 run while the resets are asserted.
 After a release the ready and valid outputs rise again within a few cycles,
-and you must wait for them.
+and you must wait for them: ``cmd_ready`` within 5 ``fab_clk`` cycles, and
+``rready`` and ``bready`` within 5 ``clk`` cycles.
 
 The response FIFO is held in reset from ``fab_rst_n`` asserting until up to
 four ``clk`` cycles after it is released, while the reset crosses into
-``clk``. A response produced in that time is dropped.
+``clk``. A response produced in that time is dropped. A job's response
+enters the response FIFO at the third ``clk`` edge after its last B is taken
+(later only while the FIFO is full or an older answer waits), and it is
+dropped when that edge falls in the FIFO's hold.

@@ -581,7 +581,11 @@ the last returned feature beat.
 The sustained run's controller model serves R and W as independent AXI4
 channels at up to one beat a cycle each, with read latency drawn from 80 to
 160 cycles and bursts returned whole. Its graph has about 4,096 edges, mean
-in-degree 24 (degrees 0 to 96) and random neighbors. Structure reads then take
+in-degree 24 (degrees 0 to 96) and random neighbors, drawn as the testbench
+draws it: 171 destinations, the first seven of degree 0, 96, 1, 1, 0, 2 and
+24, the rest drawn from an exponential distribution of mean 24 and capped at
+96, then raised or lowered one edge at a time at random destinations among
+the drawn ones to exactly 4,096 edges. Structure reads then take
 0.19 beats per row on R (an eighth of a beat of indices and a sixteenth of
 weights per edge, and an eighth of a beat of row pointers per destination).
 
