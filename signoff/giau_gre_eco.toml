@@ -77,6 +77,11 @@ from = ["rst_n", "fab_rst_n"]
 modes = ["shift"]
 reason = "in test mode gre_reset_sync passes the reset pin straight through, so the tester drives both resets directly and holds them inactive while shifting"
 
+# Registers that synthesis renumbered
+[[retimed]]
+registers = ["u_axi_port.u_ar_buffer.entry*"]
+reason = "Synthesis drops the 11 constant bits (arlen[7:2] and araddr[4:0]) of the AR buffer's two 46-bit entries and names the 35 flops left in each entry by their place among the remaining bits, so the netlist's entry[0][2] holds the RTL's entry[0][13] (araddr[5]). Matched by name, 66 of these flops and the AR output register behind them read as different. What they feed rests on the random runs; the gate-level bench runs pass on this netlist."
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
@@ -119,8 +124,8 @@ reason = "Reads start on 32-byte beats and last at most four beats, and writes s
 what = "constant_output"
 names = ["rsp_data[32]", "rsp_data[33]", "rsp_data[34]", "rsp_data[35]", "rsp_data[36]", "rsp_data[37]",
          "rsp_data[38]", "rsp_data[39]", "rsp_data[40]", "rsp_data[41]", "rsp_data[42]", "rsp_data[43]",
-         "rsp_data[44]", "rsp_data[45]", "rsp_data[46]", "rsp_data[47]", "rsp_data[59]"]
-reason = "The response word's bits 47:32 are 0 by the interface specification, and status codes run from 0 to 7, so bit 59, the status field's top bit, is always 0."
+         "rsp_data[44]", "rsp_data[45]", "rsp_data[46]", "rsp_data[47]"]
+reason = "The response word's bits 47:32 are 0 by the interface specification."
 
 # Inputs that the interface specification ignores
 [[allow]]
