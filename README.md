@@ -18,16 +18,23 @@ the end of an edge stream that ends just below 2^32, responses that could
 leave out of order or with a stale `STATUS`, a job started with no place
 left for its response, and job status lost when `fab_rst_n` drops
 responses (now kept in the job log `JOB_LOG0` to `JOB_LOG7`). The second
-revision's constraints now time `wready` at 625 ps and `rready` and
-`bready` at 650 ps (row C4). Every bench run passes on the mended RTL, and
-the new tests fail on the RTL of release 1.0. The layouts of the mended RTL
-are not finished, so it is **not signed off**: the tile came out byte for
-byte as recorded and reads `SIGNOFF PASS`; the gather routed clean but
-fails sign-off's slew check on one net (335 ps against 320 ps); the top
-stopped at global routing after a wider clock tree; the second revision has
-not been rebuilt on the new base (runs/thirteenth_pass.rst). The rest of
-this page and the table below describe the layouts of release 1.0, whose
-RTL has those defects.
+revision's constraints time `wready` at 625 ps and `rready` and `bready`
+at 650 ps (row C4). Every bench run passes on the mended RTL, and the new
+tests fail on the RTL of release 1.0.
+
+The base revision of the mended RTL is laid out and reads `SIGNOFF PASS`
+at every level: tile (29 checks), gather (28) and top (29), with scan
+shift through every chain, the reset simulation and the layout targets
+passing (table "Mended RTL" below, runs/fourteenth_pass.rst and
+runs/fifteenth_pass.rst). It is **not signed off as a whole**: flat timing
+across the levels reads clk insertion 597.1 ps at SS, over the
+specification's 595 ps, so `checks/flat_timing` fails; the second revision
+has not been rebuilt and signed off on the new base; `make signoff` from a
+clean checkout has not run on these scripts, and would route the gather
+again, since its tree stage did not come out the same when run again
+(see Open). The release-1.0 rows of the table "Targets and results" and
+the paragraph below describe the layouts of release 1.0, whose RTL has the
+defects above.
 
 Every level of the base revision is routed to GDS and signed off by a full
 `signoff run`: the
@@ -70,6 +77,26 @@ for the clean run of 211591a, runs/giau_gre_cell_growth.rst for the top's cell g
 runs/mutants.rst for the mutant runs and the proofs of the survivors. RTL
 freeze is declared below.
 
+## Mended RTL: layouts and sign-off
+
+Layouts of the RTL of befe092 (RTL freeze): tile of the thirteenth pass,
+gather and top of the fourteenth (runs/thirteenth_pass.rst,
+runs/fourteenth_pass.rst), sign-off and own checks of the fifteenth pass
+with the settings of e8b0275 (runs/fifteenth_pass.rst). `signoff` 1.6d.
+
+| Figure | Tile | Gather | Top |
+|---|---|---|---|
+| 6_final.def (MD5, first 8 digits) | b3813a0e | ab93ea1c | e5547fc3 |
+| `signoff run --record` | **SIGNOFF PASS**, 29 checks | **SIGNOFF PASS**, 28 checks | **SIGNOFF PASS**, 29 checks |
+| Sign-off setup, SS / FF | +58.5 / +274.0 ps | +75.2 / +261.0 ps | +88.0 / +352.1 ps |
+| Sign-off hold, SS / FF | +27.8 / +6.9 ps | +21.5 / +4.9 ps | +36.6 / +18.2 ps |
+| Flat timing (`make check-flat`, all levels) | | | **FAIL**: clk insertion 597.1 ps at SS (limit 595 ps), skew 75.1 ps; FF 429.6 ps, skew 76.6 ps; fab_clk 186.4 ps, skew 16.5 ps at SS; setup +58.5 ps SS, +343.3 ps FF; hold +21.5 ps SS, +5.9 ps FF; shift mode passes |
+| Sustained throughput (`bench_throughput_pct`) | | | 91.1% (target 90%) |
+| Scan shift (`make check-scan`) | 800 bits, 4 chains, 0 wrong | 800 bits, 4 chains, 0 wrong | 4,800 bits, 24 chains through both partitions, 0 wrong |
+| Reset simulation (`make check-xprop`) | | | PASS, RTL and netlist |
+| Placed cells (`make check-targets`), SLVT share | 13,537, 20.7% | 31,534, 5.5% | 23,835, 6.5% |
+| Second revision on this base | | | not rebuilt and signed off: its ECO run of this pass is recorded in runs/fifteenth_pass.rst |
+
 ## Targets and results
 
 | Target | Specification | Measured | Run, commit |
@@ -109,7 +136,8 @@ figure that includes a macro is an estimate.
 
 ## Status
 
-Closed: specification, interface, design review table, protocol models
+Closed (for release 1.0; for the mended RTL, what the table "Mended RTL"
+marks as passing): specification, interface, design review table, protocol models
 (`make model`), reference model, RTL of every unit, the self-checking
 testbench, constraints by mode, synthesis, floorplan, power grid, scan swap
 and stitching, placement, clock trees, routing, the routed-repair stage,
@@ -135,23 +163,37 @@ tile 98.064 x 91.26 um, gather 94.824 x 125.55 um.
 
 Open:
 
-- The mended RTL is not yet laid out and signed off at the top and in the
-  second revision (runs/thirteenth_pass.rst). The top's clock tree came out
-  at 501 to 646 ps (skew 145 ps) after the tree builder, against 519 to
-  581 ps for release 1.0; the gate balancing settled at 115 ps of spread,
-  and the routing stage's clock balance then overflowed global routing
-  (GRT-0116). About 60 clock gates of four registers each, among them the
-  beat counters' gates, hang on one tree net reached late, with no earlier
-  tap near them; why the tree builder left it so is not found. The
-  gather's first layout fails sign-off's slew check on the 53 loads of one
-  net (335 ps against 320 ps, `signoff/pending`); the routing stage now
-  keeps a 10% slew margin, which buffers that net, and the gather's layout
-  with it is not finished.
-  The second revision's script, its kept-net rules and the new ready
-  budgets have not run on a new base, and `make signoff`, the own checks
-  and `make handoff` have not run on the mended RTL.
-- Flat clk insertion is 587.8 ps against the specification's 595 ps, and
-  the aim of 580 ps is not met after three attempts at the cause, so it
+- Flat clk insertion of the mended layouts is 597.1 ps at SS, over the
+  specification's 595 ps (`make check-flat` fails; skew 75.1 ps is within
+  100 ps). The latest register is in tile 1, whose clk pin the top reaches
+  at 261.3 ps against 238.2 to 250.2 ps for the gather and the other tiles:
+  its branch runs from `clkbuf_leaf_4_clk` at (166.6, 79.1) um to the pin
+  buffer at (109.1, 165.8) um and takes 76 ps, against 54 ps for tile 3's
+  branch of the same length (runs/fifteenth_pass.rst). No attempt at this
+  miss has been made yet. The top's own sign-off, which reads the
+  partitions' views, passes its clock checks.
+- The second revision has not been rebuilt and signed off on the mended
+  base, so `wready` at 625 ps and `rready` and `bready` at 650 ps are not
+  yet met in a sign-off. Its script now finds no kept net on this base
+  (the rules of release 1.0's base matched none; release 1.0's list stands
+  in eco/release_1.0/keep_nets.txt, read by `make eco` at d42a369), takes
+  the inputs' combinational cones into repair and leaves out pin swaps,
+  cloning and buffer removal, which stopped it on this base
+  (runs/fifteenth_pass.rst has how far its run got).
+- `make signoff` from a clean checkout, `signoff run --release` and `make
+  handoff` have not run on the mended RTL. The gather's tree stage, run
+  again by make, wrote a different database (runs/fourteenth_pass.rst), so
+  `make` would route the gather again; the top of this pass was built with
+  `make -o build/gre_gather/6_final.gds -o build/gre_tile/6_final.gds`.
+  Why the tree stage differs is not found.
+- In the top's netlist the AR buffer's flops are numbered by their place
+  among the non-constant bits (`entry[0][2]` holds `araddr[5]`), so a
+  reader who goes by name is misled, and sign-off's RTL comparison rests on
+  random runs for them (`[[retimed]]` in the top's settings). A synthesis
+  that kept the RTL's numbering changed the netlist (15,691 cells against
+  14,122) and was not taken. `rsp_data[59]`, always 0, is a flop now.
+- In release 1.0, flat clk insertion was 587.8 ps against the specification's 595 ps, and
+  the aim of 580 ps was not met after three attempts at the cause, so it
   stays pending with that figure. A double-width trunk (600.4 ps) and a
   buffer at the clk port (614.5 ps, skew 117 ps) failed on extraction,
   both judged sound by the global-route estimate (runs/seventh_pass.rst,
@@ -185,8 +227,7 @@ Open:
   keeps the 256 slots of the specification; the bench reaches slots 0 to 85
   twice and fails on a first-touch clear broken for slot 80 or for slots 64
   and up.
-- `signoff/pending` lists the gather's slew miss on the mended RTL.
-  Release 1.0 had no open sign-off item on either revision.
+- `signoff/pending` is empty: every sign-off run of the mended base passes.
 
 Noted and left as it is: global routing puts leaf clock nets on M2 and M3,
 since OpenROAD limits only clock nets that drive no register to the clock
