@@ -91,3 +91,32 @@ On the layouts above (tile b3813a0e, gather ab93ea1c, top e5547fc3)::
    make check-scan     tile 800 bits (4 chains), gather 800 bits (4 chains), top 4,800 bits (24 chains through both partitions), 0 wrong: SCAN SHIFT PASS at each level
    make check-xprop    RTL and netlist, every seed 0 samples with an unknown control output: XPROP PASS
    make check-targets  SLVT tile 2,796 of 13,537 cells (20.7%), gather 1,740 of 31,534 (5.5%), top 1,552 of 23,835 (6.5%); 698 AXI4 pins in order: TARGETS PASS
+   make check-flat     FLAT TIMING FAIL: func at SS
+
+``checks/flat_timing`` (every level's final netlist and parasitics)::
+
+   flat_timing SS func: func: worst setup slack 58.5 ps at u_tile0/gen_lane[3].u_lane.small_mantissa_q[21]$_DFFE_PP_/D
+   flat_timing SS func: func: worst hold slack 21.5 ps at u_gather/u_lookup.tags[458]$_DFFE_PP_/SI
+   flat_timing SS func: clock clk: 14731 registers, insertion 597.1 ps at u_tile1/s5_slot[1]$_DFFE_PP_/CLK, earliest 522.0 ps at u_beat_sched.beat_count[32][3]$_SDFFCE_PN0P_/CLK, skew 75.1 ps
+   flat_timing SS func: clock fab_clk: 411 registers, insertion 186.4 ps ..., skew 16.5 ps
+   flat_timing SS func: error: clock clk: insertion 597.1 ps over 595 ps
+   flat_timing FF func: func: worst setup slack 343.3 ps at scan_out[12]
+   flat_timing FF func: func: worst hold slack 5.9 ps at u_gather/u_lookup.tags[458]$_DFFE_PP_/SI
+   flat_timing FF func: clock clk: 14731 registers, insertion 429.6 ps ..., skew 76.6 ps
+   (shift mode at SS and FF: PASS, 0 of 15102 scan flops without a clock)
+
+The latest register lies in tile 1. Read on the top's final database with
+its extracted parasitics (SS), the partitions' clk pins are reached at::
+
+   u_tile0/clk 244.7 ps   u_tile1/clk 261.3 ps   u_tile2/clk 250.2 ps
+   u_tile3/clk 239.2 ps   u_gather/clk 238.2 ps
+
+Tiles 1 and 3 hang on one net, ``clknet_leaf_4_clk``, driven from
+(166.6, 79.1) um, with about 317 um of wire (M4 to M7) to its four loads;
+tile 1's pin buffer at (109.1, 165.8) um is reached 76 ps after the driver's
+output and tile 3's at (224.0, 165.8) um 54 ps after it. Tile 1's 22 ps
+over tile 3 sets the flat insertion 2.1 ps over the limit. The top's own
+sign-off times the partitions through their views and passes its clock
+checks. No attempt at this miss has been made in this pass; a tree that
+gives each tile pin a branch of its own from the root's level is the
+direction that the figures point to.
