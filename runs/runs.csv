@@ -105,3 +105,9 @@ giau_gre_eco,clean-d42a369,signoff (make signoff),28.8,0,1.1,0,0,3876.6,d42a369
 gre_tile,mended-fc1ab6c,signoff (6_final.def as recorded; SIGNOFF PASS),58.5,0,6.9,0,0,1703.9,fc1ab6c
 gre_gather,mended-fc1ab6c,signoff (SIGNOFF FAIL: electrical; slew 335 ps on net2701),71.7,0,3.8,0,0,4774.5,fc1ab6c
 giau_gre,mended-fc1ab6c,6_1_grt (stopped: GRT-0116 after the clock balance),-59.5,-1739.1,-46.5,,,,fc1ab6c
+gre_gather,mended-7bc19cc,signoff (SIGNOFF PASS; 6_final.def ab93ea1c),75.2,0,4.9,0,0,4774.8,a86b1c6
+giau_gre,mended-162ecb2,6_1_grt,27.5,0,24.4,0,,,162ecb2
+giau_gre,mended-162ecb2,6_final,58.4,0,18.2,0,0,,162ecb2
+giau_gre,mended-162ecb2,signoff (SIGNOFF FAIL: structure and rtl settings),88.0,0,18.2,0,0,3803.5,a86b1c6
+giau_gre,mended-162ecb2,signoff (SIGNOFF PASS; 6_final.def e5547fc3),88.0,0,18.2,0,0,3803.5,e8b0275
+giau_gre,mended-162ecb2,flat timing (FAIL: clk insertion 597.1 ps at SS),58.5,0,5.9,,,,e8b0275
