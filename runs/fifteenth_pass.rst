@@ -120,3 +120,70 @@ sign-off times the partitions through their views and passes its clock
 checks. No attempt at this miss has been made in this pass; a tree that
 gives each tile pin a branch of its own from the root's level is the
 direction that the figures point to.
+
+Second revision on the mended top
+---------------------------------
+
+``flow/eco/revision.tcl`` with release 1.0's two kept-net rules stopped at
+FLW-0217 on the first rule (recorded in runs/thirteenth_pass.rst), since
+those rules describe two nets of release 1.0's base that the router could
+not route again there. Which nets of the new base need keeping is found
+only by a run on it, so ``flow/eco/keep_nets.txt`` now holds no rule and
+the first run frees every band net; release 1.0's list stands in
+eco/release_1.0/keep_nets.txt.
+
+The first run, on the top above (e5547fc3), stopped in its edit step::
+
+   [INFO FLW-0187] Revision before repair: setup_slack_SS_ps -160.2 hold_slack_SS_ps 38.9 setup_slack_FF_ps 197.6 hold_slack_FF_ps 13.2
+   [ERROR ODB-0373] Attempt to connect iterm to dont_touch net _00194_
+
+``_00194_`` is the QN net of the ``m_axi_wvalid`` register, held
+dont_touch since it reaches a register and a hold cell; one of its loads is
+the buffer that the script puts behind each output register. Four trials
+of the edit step, each on the same inputs with one change to the repair
+call:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Repair call
+     - Result at the placement estimate
+   * - without buffer removal
+     - stopped, ODB-0373
+   * - without buffer removal, pin swaps and cloning
+     - ran; setup -41.8 ps SS at ``u_evictor.read_pointer[4]``, from
+       ``m_axi_wready``
+   * - the same, with the inputs' combinational cones (68 cells) in scope
+     - setup +14.3 ps SS
+   * - the same, with threshold swaps allowed
+     - setup +25.6 ps SS, +236.2 ps FF
+
+The path that limited the second trial runs from ``m_axi_wready`` (input
+delay 625 ps from the mean arrival, 557.6 ps) through the port's chain and
+six gates to the evictor's read pointer, whose clock arrives at 473.5 ps,
+84 ps before the mean; with only the first gate behind the chain in scope,
+the five after it could not change. The script now takes the last form
+(e0433b4).
+
+The whole run of e0433b4 (started 16:03, 11 threads)::
+
+   [INFO FLW-0184] Revision: moved 421 AXI4 pins.
+   [INFO FLW-0185] Revision: moved 669 port cells, removed 43 repeaters.
+   [INFO FLW-0195] Revision: buffered 319 output registers away from their chains.
+   [INFO FLW-0219] Revision: took in 68 cells of the inputs' cones.
+   [INFO FLW-0186] Revision: repair may change 2104 cells on 2077 nets of 698 ports.
+   [INFO FLW-0187] Revision before repair: setup_slack_SS_ps -144.8 hold_slack_SS_ps 38.9 setup_slack_FF_ps 208.5 hold_slack_FF_ps 13.2
+   [INFO FLW-0188] Revision after repair: setup_slack_SS_ps 25.6 hold_slack_SS_ps 38.9 setup_slack_FF_ps 236.2 hold_slack_FF_ps 13.2
+   [INFO FLW-0189] Revision: removed the wires of 1179 changed nets.
+   [INFO FLW-0194] Revision: removed the wires of 6392 more signal nets in the pin band.
+   [INFO FLW-0180] Revision route: held 17094 nets (special), 8449 nets to route, 0 of them freed after the last round.
+   [INFO FLW-0190] Revision route round 0 (special wiring held): 19 violations in the router's report, 67 in a fresh check, on 56 nets.
+   [INFO FLW-0210] Revision route: 8 nets cut at a GCell line inside a pin are freed: ...
+   [INFO FLW-0180] Revision route: held 25490 nets (fixed), 53 nets to route, 53 of them freed after the last round.
+
+The fresh check after round 0 (67 markers: 24 end-of-line keep-out, 16
+corner spacing, 14 shorts, 7 metal spacing, 6 end-of-line spacing) holds
+18 markers against VDD or VSS, among them spacing to the VDD rail on M3 at
+x = 155.1 um, y = 16.5 to 18.6 um, beside the place where release 1.0's
+two kept nets shorted. Whether later rounds clear them decides which nets
+this base needs to keep.
