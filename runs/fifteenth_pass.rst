@@ -187,3 +187,10 @@ corner spacing, 14 shorts, 7 metal spacing, 6 end-of-line spacing) holds
 x = 155.1 um, y = 16.5 to 18.6 um, beside the place where release 1.0's
 two kept nets shorted. Whether later rounds clear them decides which nets
 this base needs to keep.
+
+Round 1 (fixed wiring held, 53 nets) left 13 violations on 10 nets; 11 of
+them lie on M3 at x = 154.4 to 155.6 um, y = 12.4 to 21.3 um, against the
+VDD and VSS rails and the VDD via stack there (nets ``net2531``,
+``net4578``, ``_01376_``, ``net4824``, ``net4498``,
+``u_axi_port.w_data[132]``), the place of release 1.0's two kept nets.
+Round 2 freed their 8 signal nets with 573 nets near them on loose wiring.
