@@ -194,3 +194,11 @@ VDD and VSS rails and the VDD via stack there (nets ``net2531``,
 ``net4578``, ``_01376_``, ``net4824``, ``net4498``,
 ``u_axi_port.w_data[132]``), the place of release 1.0's two kept nets.
 Round 2 freed their 8 signal nets with 573 nets near them on loose wiring.
+
+Round 2 left 1 violation on 2 nets, again at the VDD rail on M3::
+
+   [INFO FLW-0190] Revision route round 2 (fixed wiring held): 1 violations in the router's report, 1 in a fresh check, on 2 nets.
+   violation type: Metal Spacing  srcs: net:_01363_ net:VDD  bbox = (155.1060, 12.6730) - (155.1200, 12.7070) on Layer M3
+
+Round 3, the script's last, then routed that net with 152 nets near it on
+loose wiring.
