@@ -202,3 +202,12 @@ Round 2 left 1 violation on 2 nets, again at the VDD rail on M3::
 
 Round 3, the script's last, then routed that net with 152 nets near it on
 loose wiring.
+
+At 20:35, 18 iterations into round 3, the router still held that 1
+violation. The pass ended there, before the round's end, the finishing
+steps and a sign-off of the second revision. On this base, as on release
+1.0's, the router cannot route every band net again beside the VDD via
+stack at x = 155.1 um on M3. The next run of the revision needs a kept-net
+rule for the net that the base routes through that place, (155.1, 12.7) um
+on M3 (``_01363_`` is the freed net in violation there). The ready
+budgets' slack and the ECO's share of cells are therefore not measured.

@@ -178,8 +178,11 @@ Open:
   (the rules of release 1.0's base matched none; release 1.0's list stands
   in eco/release_1.0/keep_nets.txt, read by `make eco` at d42a369), takes
   the inputs' combinational cones into repair and leaves out pin swaps,
-  cloning and buffer removal, which stopped it on this base
-  (runs/fifteenth_pass.rst has how far its run got).
+  cloning and buffer removal, which stopped it on this base; at the
+  placement estimate its repair reached +25.6 ps setup at SS. Its routing
+  left 67, 13 and 1 violations after rounds 0 to 2, the last at the VDD
+  via stack on M3 at x = 155.1 um, where release 1.0 kept two nets, so
+  this base needs a kept-net rule there (runs/fifteenth_pass.rst).
 - `make signoff` from a clean checkout, `signoff run --release` and `make
   handoff` have not run on the mended RTL. The gather's tree stage, run
   again by make, wrote a different database (runs/fourteenth_pass.rst), so
