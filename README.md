@@ -174,9 +174,10 @@ Open:
   partitions' views, passes its clock checks.
 - The second revision has not been rebuilt and signed off on the mended
   base, so `wready` at 625 ps and `rready` and `bready` at 650 ps are not
-  yet met in a sign-off. Its script now finds no kept net on this base
-  (the rules of release 1.0's base matched none; release 1.0's list stands
-  in eco/release_1.0/keep_nets.txt, read by `make eco` at d42a369), takes
+  yet met in a sign-off, and the ECO's share of added or moved cells is
+  not measured. Its kept-net list holds no rule for now (the rules of
+  release 1.0's base matched no net of this one; release 1.0's list stands
+  in eco/release_1.0/keep_nets.txt, read by `make eco` at d42a369). It takes
   the inputs' combinational cones into repair and leaves out pin swaps,
   cloning and buffer removal, which stopped it on this base; at the
   placement estimate its repair reached +25.6 ps setup at SS. Its routing
