@@ -10,11 +10,31 @@ foreach corner $corners {
 set_propagated_clock [all_clocks]
 
 # Write the earliest, mean and latest register latency behind the clock pin
-# Each latency lies midway between the early and the late arrival, in ps. The file holds a Tcl dict
-# {corner {count earliest mean latest}} for clk.
+# Each latency is the late arrival, as flat timing reads a register's insertion, in ps. The
+# midway latency, which this script wrote before, put the routed tile of b3813a0e's latest register
+# at 288.8 ps at SS against its late arrival of 310.6 ps, so the balance saw a tile branch about
+# 22 ps earlier than flat timing did. The file holds a Tcl dict {corner {count earliest mean
+# latest}} for clk.
+set skip [::clock_arrival::macros]
 set times {}
-dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
-  dict for {corner time} $corners {
+sta::worst_slack_cmd max
+foreach pin [sta::all_registers -clock_pins] {
+  if {[[[$pin instance] cell] name] in $skip} {
+    continue
+  }
+  set vertex [lindex [$pin vertices] 0]
+  set edge [::clock_arrival::active_edge $vertex]
+  if {$edge eq ""} {
+    continue
+  }
+  set late {}
+  dict for {key time} [::clock_arrival::edges $vertex $edge max] {
+    lassign $key clock corner
+    if {$clock eq "clk"} {
+      dict set late $corner [expr {[dict exists $late $corner] ? max($time, [dict get $late $corner]) : $time}]
+    }
+  }
+  dict for {corner time} $late {
     dict lappend times $corner [expr {$time * 1e12}]
   }
 }
