@@ -111,3 +111,8 @@ giau_gre,mended-162ecb2,6_final,58.4,0,18.2,0,0,,162ecb2
 giau_gre,mended-162ecb2,signoff (SIGNOFF FAIL: structure and rtl settings),88.0,0,18.2,0,0,3803.5,a86b1c6
 giau_gre,mended-162ecb2,signoff (SIGNOFF PASS; 6_final.def e5547fc3),88.0,0,18.2,0,0,3803.5,e8b0275
 giau_gre,mended-162ecb2,flat timing (FAIL: clk insertion 597.1 ps at SS),58.5,0,5.9,,,,e8b0275
+giau_gre_eco,eco-keep-r_data67,revision round 0 (72 markers in a fresh check),,,,,72,,ac512ee
+giau_gre_eco,eco-keep-r_data67,revision round 2 (6_final.def 3717d7db; W outputs fail setup),-295.4,-6432.0,9.1,,0,,ac512ee
+giau_gre,partition-late-balance,6_1_grt (balance ends at 594.8 ps on the estimate),24.7,0,16.3,0,,,b6d795d
+giau_gre,partition-late-balance,6_final (6_final.def ddb0d9cc),94.6,0,15.3,,0,,b6d795d
+giau_gre,partition-late-balance,flat timing (PASS: clk insertion 592.3 ps at SS; skew 86.2 SS / 92.9 FF),58.5,0,5.9,,,,b6d795d

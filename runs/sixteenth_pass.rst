@@ -65,6 +65,20 @@ well would end it, but it changes the gather's tree stage and so its
 layout, the top's and the second revision's, which need a new build and
 sign-off of every level; it is not done in this pass.
 
+``signoff run -j 3 signoff/giau_gre_eco.toml`` on this layout (00:49 to
+01:12, stopped when the base top changed) had read::
+
+   PASS  structure, equiv, crossings, placement, frozen (4 of 4), grid, bench (15 of 15), parasitics, corners, lvs (7 of 7), coverage, routing (6 of 6), macros, power
+   FAIL  electrical   7 of 13 items passed
+         fail slew/func/SS: 59 pins over; worst output3158/A 1.533 ns (at most 0.32), output3170/A 1.379 ns (at most 0.32)
+   FAIL  slack        37 of 42 items passed
+         fail setup/func/SS: -0.14425 ns (at least 0), scan_in[13] to u_tile3/scan_in[1]; 5 of 11490 endpoints miss, by 0.4099 ns in all
+         fail output_setup/func/SS: -0.32276 ns (at least 0), m_axi_wdata[223]$_DFFE_PP_/QN to m_axi_wdata[223]; 46 of 396 endpoints miss, by 7.114 ns in all
+         fail output_setup/func/FF: -0.15721 ns (at least 0), m_axi_wdata[223]$_DFFE_PP_/QN to m_axi_wdata[223]; 20 of 396 endpoints miss, by 1.58 ns in all
+
+The drc, rtl and mutants checks had not finished. Sign-off's figure for
+the W outputs (-322.8 ps at SS) is 27 ps worse than the script's.
+
 Flat clk insertion: why the routing stage's balance let tile 1 through
 --------------------------------------------------------------------
 
@@ -92,18 +106,95 @@ register, and the ceiling does not bound the partitions' registers. A
 correction belongs in the balance (a partition's late latencies, and a
 margin for its branch measured against flat timing) and needs the top's
 routing stage run again, with a new sign-off of the top and a new second
-revision after it; it is not done in this pass.
+revision after it; the next section does the first part.
+
+Read on the routed tile (b3813a0e) by ``partition_latency.tcl`` with late
+arrivals, its registers lie 277.1 to 310.6 ps behind its clk pin at SS,
+against 256.5 to 288.8 ps midway: the latest 21.8 ps later.
+
+The top routed again, with partition branches on late arrivals
+------------------------------------------------------------
+
+``flow/giau_gre/route/partition_latency.tcl`` now writes each partition's
+register latencies as late arrivals, the measure of flat timing, so the
+balance adds a partition's late latency to the global-route estimate of
+its clk pin, as flat timing adds them. Nothing else changed. The top's
+routing, repair and finishing stages ran on the tree stage's database of
+the fourteenth pass (5_cts.odb unchanged) at 11 threads, by the stages'
+own commands from a checkout of ac512ee with this change (22:58 to 00:55;
+the same commands that make runs), and the results were copied into
+build/giau_gre with their stamps rewritten by make::
+
+   [INFO FLW-0121] gre_tile registers behind clk: SS {979.0 277.1 288.5 310.6} FF {979.0 165.6 175.5 192.2}.
+   [INFO FLW-0121] gre_gather registers behind clk: SS {6060.0 272.3 299.4 322.6} FF {6060.0 168.9 188.4 207.6}.
+   [INFO FLW-0122] clock balance before: SS 561.0 to 632.4 ps (spread 71.4, median 592.8), FF 371.7 to 442.9 ps (spread 71.2, median 395.7), global-route estimate.
+   clock balance move: u_tile0_clk_buffer3368 570.9 to 604.4 ps, by -22.4 ps from clknet_leaf_22_clk to delaynet_95_clk, expected miss 2.7 ps
+   clock balance move: u_tile1_clk_buffer3369 572.7 to 606.3 ps, by -24.3 ps from clknet_leaf_4_clk to delaynet_94_clk, expected miss 1.8 ps
+   clock balance move: u_tile2_clk_buffer3370 576.0 to 609.5 ps, by -27.5 ps from clknet_leaf_15_clk to clknet_1_1_0_clk, expected miss 8.1 ps
+   [INFO FLW-0122] clock balance after, pass 5 kept: SS 534.8 to 594.8 ps (spread 59.9, median 568.0), FF 351.1 to 420.1 ps (spread 69.0, median 377.1), global-route estimate.
+   [INFO FLW-0073] 6_1_grt: setup_slack_SS_ps 24.7 hold_slack_SS_ps 42.7 setup_slack_FF_ps 311.1 hold_slack_FF_ps 16.3 tns_ps 0.0 overflow 0
+   [INFO FLW-0076] 6_route: 0 routing violations, 0 antenna violations.
+   [INFO FLW-0089] 6_eco: 3 cells changed threshold flavor.
+   [INFO FLW-0081] 6_final: setup_slack_SS_ps 94.6 hold_slack_SS_ps 41.1 setup_slack_FF_ps 365.4 hold_slack_FF_ps 15.3 tns_ps 0.0
+
+   ddb0d9cc3c71f4e5fb3776478be7fc41  build/giau_gre/6_final.def
+
+The balance's last pass read the latest branch at 594.8 ps, over its
+ceiling of 586 ps, so it kept its best pass. Flat timing
+(``checks/flat_timing``, on that checkout, with this top's netlist and
+parasitics from ``signoff run signoff/giau_gre.toml --only timing`` and
+the partitions' from their sign-off runs of the fifteenth pass)::
+
+   flat_timing SS func: func: worst setup slack 58.5 ps at u_tile3/gen_lane[3].u_lane.small_mantissa_q[21]$_DFFE_PP_/D
+   flat_timing SS func: func: worst hold slack 21.5 ps at u_gather/u_lookup.tags[458]$_DFFE_PP_/SI
+   flat_timing SS func: clock clk: 14731 registers, insertion 592.3 ps at u_config.state[2]$_DFF_P_/CLK, earliest 506.1 ps at u_gather/u_walker.rowptr_beat[26]$_DFFE_PP_/CLK, skew 86.2 ps
+   flat_timing SS func: clock fab_clk: 411 registers, insertion 186.9 ps ..., skew 17.1 ps
+   flat_timing FF func: func: worst setup slack 349.7 ps at scan_out[12]
+   flat_timing FF func: func: worst hold slack 5.9 ps at u_gather/u_lookup.tags[458]$_DFFE_PP_/SI
+   flat_timing FF func: clock clk: 14731 registers, insertion 426.1 ps at u_config.state[2]$_DFF_P_/CLK, earliest 333.2 ps ..., skew 92.9 ps
+   flat_timing FF func: clock fab_clk: 411 registers, insertion 118.5 ps ..., skew 11.3 ps
+   (shift mode at SS and FF: PASS, 0 of 15102 scan flops without a clock)
+   FLAT TIMING PASS
+
+clk insertion is 592.3 ps at SS, within the specification's 595 ps, and
+the latest register is now the top's own; tile 1's latest register no
+longer leads. The spread grew: the gather's earliest register comes at
+506.1 ps, so skew is 86.2 ps at SS and 92.9 ps at FF, within 100 ps but
+with 7.1 ps left at FF. The gather's pin buffer moved twice in the balance
+and ended on a slower flavor; the balance's window does not hold the
+gather's early registers in, since its figure for a partition branch is
+its late range.
+
+The kept-net rule on the new top
+--------------------------------
+
+The script's ``keep_rule_nets`` procedure, run alone on the new top's
+routed database (ddb0d9cc) with ``flow/eco/keep_nets.txt``, reads::
+
+   [INFO FLW-0218] Revision: keep rule r_data67_hold matches _01363_.
+
+No revision run was made on the new top in this pass.
 
 Hand-off views of the base
 --------------------------
 
 ``make -o build/giau_gre/6_final.gds -o build/gre_tile/6_final.gds -o
-build/gre_gather/6_final.gds handoff-base THREADS=3`` (21:10 to 21:14; the
-``-o`` options keep make from routing the gather again, see above) wrote
-778 MB into build/handoff/base/: database, GDS, LEF, Liberty SS/TT/FF,
-netlist, SPEF of each corner, SDC of each mode and corner and the pin table
-(698 pins on the south edge, 186 on the west edge) for the top and both
-partitions, with no error in its three logs. Its timing views read::
+build/gre_gather/6_final.gds handoff-base THREADS=3`` (the ``-o`` options
+keep make from routing the gather again, see above) ran first on the top of
+the fifteenth pass (21:10 to 21:14, 778 MB) and again on the new top
+(01:17 to 01:28): 776 MB in build/handoff/base/, database, GDS, LEF,
+Liberty SS/TT/FF, netlist, SPEF of each corner, SDC of each mode and corner
+and the pin table (698 pins on the south edge, 186 on the west edge) for
+the top and both partitions, with no error in its three logs. The new top's
+timing views read::
 
-   [INFO FLW-0162] SS clk: 4755 registers, mean early 443.0 ps, mean late 512.3 ps, from 423.3 to 561.2 ps
-   [INFO FLW-0162] FF clk: 4755 registers, mean early 318.5 ps, mean late 367.2 ps, from 297.4 to 416.1 ps
+   [INFO FLW-0162] SS clk: 4755 registers, mean early 441.3 ps, mean late 510.8 ps, from 408.8 to 556.3 ps
+   [INFO FLW-0162] FF clk: 4755 registers, mean early 318.1 ps, mean late 367.2 ps, from 287.6 to 412.6 ps
+
+Own checks of the new top
+-------------------------
+
+::
+
+   checks/scan_shift giau_gre    24 chains through both partitions, compared 4800 bits, 0 wrong: SCAN SHIFT PASS
+   checks/targets.py             giau_gre: 1561 of 24092 cells are SLVT (6.5%, limit 32%); 698 AXI4 pins on the south edge, 0 out of place: TARGETS PASS
