@@ -2,19 +2,19 @@ name,figure,value
 giau_gre,bench_cycles,17984
 giau_gre,bench_shared_bus_throughput_pct,88.54
 giau_gre,bench_throughput_pct,91.1
-giau_gre,cell_area_um2,3803.47
+giau_gre,cell_area_um2,3828.85
 giau_gre,core_area_um2,66220.3
 giau_gre,die_area_um2,67001.7
 giau_gre,excepted_endpoints,16364
 giau_gre,exceptions,16
-giau_gre,hold_slack_ns,0.018212
+giau_gre,hold_slack_ns,0.015288
 giau_gre,max_delays_ns,11.25
 giau_gre,period_ns,1.25
-giau_gre,power_mw,138.399
-giau_gre,setup_slack_ns,0.088029
+giau_gre,power_mw,138.369
+giau_gre,setup_slack_ns,0.097295
 giau_gre,synth_cells,14122
 giau_gre,timed_endpoints,29016
-giau_gre,wire_length_um,264460
+giau_gre,wire_length_um,263938
 giau_gre_eco,bench_cycles,17984
 giau_gre_eco,bench_shared_bus_throughput_pct,88.54
 giau_gre_eco,bench_throughput_pct,91.1

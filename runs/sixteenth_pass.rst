@@ -198,3 +198,19 @@ Own checks of the new top
 
    checks/scan_shift giau_gre    24 chains through both partitions, compared 4800 bits, 0 wrong: SCAN SHIFT PASS
    checks/targets.py             giau_gre: 1561 of 24092 cells are SLVT (6.5%, limit 32%); 698 AXI4 pins on the south edge, 0 out of place: TARGETS PASS
+   checks/xprop --stage final    RTL and netlist, quiet and three random seeds, 700 or 701 samples each, 0 with an unknown control output: XPROP PASS
+
+The layout picture runs/giau_gre_final.png is the new top's (its
+finishing stage's 6_final.png).
+
+Sign-off of the new top
+-----------------------
+
+``signoff run -j 3 signoff/giau_gre.toml --record`` on ddb0d9cc (01:16 to
+02:40, at d648cbe's settings) read::
+
+   figures: bench_throughput_pct=91.1 bench_cycles=17984 bench_shared_bus_throughput_pct=88.54 synth_cells=14122 die_area_um2=67002 core_area_um2=66220 cell_area_um2=3828.9 wire_length_um=2.6394e+05 power_mw=138.37 period_ns=1.25 setup_slack_ns=0.097295 hold_slack_ns=0.015288 timed_endpoints=29016 exceptions=16 excepted_endpoints=16364 max_delays_ns=11.25
+   SIGNOFF PASS giau_gre: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+runs/signoff.csv holds its recorded figures. ``.ci/run`` in a fresh clone of
+b6d795d with an empty HOME passed in 1,838 s.

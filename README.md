@@ -22,19 +22,25 @@ revision's constraints time `wready` at 625 ps and `rready` and `bready`
 at 650 ps (row C4). Every bench run passes on the mended RTL, and the new
 tests fail on the RTL of release 1.0.
 
-The base revision of the mended RTL is laid out and reads `SIGNOFF PASS`
-at every level: tile (29 checks), gather (28) and top (29), with scan
-shift through every chain, the reset simulation and the layout targets
-passing (table "Mended RTL" below, runs/fourteenth_pass.rst and
-runs/fifteenth_pass.rst). It is **not signed off as a whole**: flat timing
-across the levels reads clk insertion 597.1 ps at SS, over the
-specification's 595 ps, so `checks/flat_timing` fails; the second revision
-has not been rebuilt and signed off on the new base; `make signoff` from a
-clean checkout has not run on these scripts, and would route the gather
-again, since its tree stage did not come out the same when run again
-(see Open). The release-1.0 rows of the table "Targets and results" and
-the paragraph below describe the layouts of release 1.0, whose RTL has the
-defects above.
+The base revision of the mended RTL is laid out: tile and gather of the
+fourteenth pass, and a top routed again in the sixteenth pass from the same
+tree, with the clock balance judging each partition's branch on its
+registers' late arrivals (b6d795d). Flat timing across the levels passes
+on it: clk insertion 592.3 ps at SS (limit 595 ps), skew 86.2 ps at SS and
+92.9 ps at FF (limit 100 ps), setup and hold met in both modes
+(runs/sixteenth_pass.rst). Every level reads `SIGNOFF PASS`: tile (29
+checks) and gather (28) in the fifteenth pass, the new top (29 checks,
+setup +97.3 ps, hold +15.3 ps, throughput 91.1%) in the sixteenth, with
+scan shift, the reset simulation and the layout targets passing. It is
+**not signed off as a whole**: the second revision was rebuilt in this pass on the previous top
+(e5547fc3), with one kept net; it routes with no violation but misses setup
+by 295.4 ps at SS on its W outputs, whose long nets the router sent round
+the pin band, and it has not been made again on the new top; `make
+signoff` from a clean checkout has not run on these scripts, and would
+route the gather again, since its tree stage's mirroring pass did not come
+out the same when run again (see Open). The release-1.0 rows of the table
+"Targets and results" and the paragraph below describe the layouts of
+release 1.0, whose RTL has the defects above.
 
 Every level of the base revision is routed to GDS and signed off by a full
 `signoff run`: the
@@ -80,22 +86,26 @@ freeze is declared below.
 ## Mended RTL: layouts and sign-off
 
 Layouts of the RTL of befe092 (RTL freeze): tile of the thirteenth pass,
-gather and top of the fourteenth (runs/thirteenth_pass.rst,
-runs/fourteenth_pass.rst), sign-off and own checks of the fifteenth pass
-with the settings of e8b0275 (runs/fifteenth_pass.rst). `signoff` 1.6d.
+gather of the fourteenth, top routed again in the sixteenth from the
+fourteenth's tree with the balance of b6d795d (runs/thirteenth_pass.rst,
+runs/fourteenth_pass.rst, runs/sixteenth_pass.rst); partitions' sign-off
+and own checks of the fifteenth pass with the settings of e8b0275
+(runs/fifteenth_pass.rst), the top's of the sixteenth (d648cbe and after).
+`signoff` 1.6d.
 
 | Figure | Tile | Gather | Top |
 |---|---|---|---|
-| 6_final.def (MD5, first 8 digits) | b3813a0e | ab93ea1c | e5547fc3 |
+| 6_final.def (MD5, first 8 digits) | b3813a0e | ab93ea1c | ddb0d9cc (e5547fc3 before the sixteenth pass) |
 | `signoff run --record` | **SIGNOFF PASS**, 29 checks | **SIGNOFF PASS**, 28 checks | **SIGNOFF PASS**, 29 checks |
-| Sign-off setup, SS / FF | +58.5 / +274.0 ps | +75.2 / +261.0 ps | +88.0 / +352.1 ps |
-| Sign-off hold, SS / FF | +27.8 / +6.9 ps | +21.5 / +4.9 ps | +36.6 / +18.2 ps |
-| Flat timing (`make check-flat`, all levels) | | | **FAIL**: clk insertion 597.1 ps at SS (limit 595 ps), skew 75.1 ps; FF 429.6 ps, skew 76.6 ps; fab_clk 186.4 ps, skew 16.5 ps at SS; setup +58.5 ps SS, +343.3 ps FF; hold +21.5 ps SS, +5.9 ps FF; shift mode passes |
-| Sustained throughput (`bench_throughput_pct`) | | | 91.1% (target 90%) |
+| Sign-off setup, SS / FF | +58.5 / +274.0 ps | +75.2 / +261.0 ps | +97.3 ps, worst of both corners (flow's own: +94.6 / +365.4 ps) |
+| Sign-off hold, SS / FF | +27.8 / +6.9 ps | +21.5 / +4.9 ps | +15.3 ps, worst of both corners (flow's own: +41.1 / +15.3 ps) |
+| Flat timing (`checks/flat_timing`, all levels) | | | **PASS**: clk insertion 592.3 ps at SS (limit 595 ps), skew 86.2 ps; FF 426.1 ps, skew 92.9 ps (limit 100 ps); fab_clk 186.9 ps, skew 17.1 ps at SS; setup +58.5 ps SS, +349.7 ps FF; hold +21.5 ps SS, +5.9 ps FF; shift mode passes (the previous top e5547fc3 failed at 597.1 ps). Run on the same layout with the netlist and parasitics of `signoff run --only timing`; `make check-flat` was not run again after the full sign-off |
+| Sustained throughput (`bench_throughput_pct`) | | | 91.1% (target 90%), shared bus 88.54%, 138.37 mW |
 | Scan shift (`make check-scan`) | 800 bits, 4 chains, 0 wrong | 800 bits, 4 chains, 0 wrong | 4,800 bits, 24 chains through both partitions, 0 wrong |
 | Reset simulation (`make check-xprop`) | | | PASS, RTL and netlist |
-| Placed cells (`make check-targets`), SLVT share | 13,537, 20.7% | 31,534, 5.5% | 23,835, 6.5% |
-| Second revision on this base | | | not rebuilt and signed off: its ECO run of this pass is recorded in runs/fifteenth_pass.rst |
+| Placed cells (`make check-targets`), SLVT share | 13,537, 20.7% | 31,534, 5.5% | 24,092, 6.5% |
+| Hand-off views, base (`make handoff-base`) | | | built, 778 MB, no error (runs/sixteenth_pass.rst) |
+| Second revision on this base (`flow/eco/revision.tcl` of ac512ee, layout 3717d7db) | | | routing: 0 violations after round 2, with one kept net; **setup FAILS**: -295.4 ps SS, -135.1 ps FF on the W outputs (41 `m_axi_wdata` outputs and ten scan paths below 0, each behind one net routed 3 to 6 times its span); `wready` +10.3 ps, R and B inputs +5.3 ps, `rready` +360.8 ps, `bready` +322.3 ps setup at SS against 625 and 650 ps; hold +9.1 ps FF; 5.57% of the base's 28,745 instances added or moved (script's extraction and count); not signed off (runs/sixteenth_pass.rst) |
 
 ## Targets and results
 
@@ -163,33 +173,46 @@ tile 98.064 x 91.26 um, gather 94.824 x 125.55 um.
 
 Open:
 
-- Flat clk insertion of the mended layouts is 597.1 ps at SS, over the
-  specification's 595 ps (`make check-flat` fails; skew 75.1 ps is within
-  100 ps). The latest register is in tile 1, whose clk pin the top reaches
-  at 261.3 ps against 238.2 to 250.2 ps for the gather and the other tiles:
-  its branch runs from `clkbuf_leaf_4_clk` at (166.6, 79.1) um to the pin
-  buffer at (109.1, 165.8) um and takes 76 ps, against 54 ps for tile 3's
-  branch of the same length (runs/fifteenth_pass.rst). No attempt at this
-  miss has been made yet. The top's own sign-off, which reads the
-  partitions' views, passes its clock checks.
-- The second revision has not been rebuilt and signed off on the mended
-  base, so `wready` at 625 ps and `rready` and `bready` at 650 ps are not
-  yet met in a sign-off, and the ECO's share of added or moved cells is
-  not measured. Its kept-net list holds no rule for now (the rules of
-  release 1.0's base matched no net of this one; release 1.0's list stands
-  in eco/release_1.0/keep_nets.txt, read by `make eco` at d42a369). It takes
-  the inputs' combinational cones into repair and leaves out pin swaps,
-  cloning and buffer removal, which stopped it on this base; at the
-  placement estimate its repair reached +25.6 ps setup at SS. Its routing
-  left 67, 13 and 1 violations after rounds 0 to 2, the last at the VDD
-  via stack on M3 at x = 155.1 um, where release 1.0 kept two nets, so
-  this base needs a kept-net rule there (runs/fifteenth_pass.rst).
-- `make signoff` from a clean checkout, `signoff run --release` and `make
-  handoff` have not run on the mended RTL. The gather's tree stage, run
-  again by make, wrote a different database (runs/fourteenth_pass.rst), so
-  `make` would route the gather again; the top of this pass was built with
-  `make -o build/gre_gather/6_final.gds -o build/gre_tile/6_final.gds`.
-  Why the tree stage differs is not found.
+- Flat clk skew of the mended layouts is 92.9 ps at FF and 86.2 ps at SS,
+  within the specification's 100 ps but with 7.1 ps left at FF: the balance
+  brought the partitions' late registers in (insertion 592.3 ps, from 597.1
+  ps on the previous top) and the gather's earliest register now comes at
+  506.1 ps at SS (runs/sixteenth_pass.rst).
+- The second revision is not signed off on the mended base, and is not yet
+  made on its current top (ddb0d9cc). Rebuilt in this pass on the previous
+  top (e5547fc3) by `flow/eco/revision.tcl` with one kept net (`flow/eco/keep_nets.txt`: the
+  net from `r_data[67]` to its hold buffer, which the router otherwise left
+  against the VDD rail at the via stack on M3 at x = 155.1 um), it routes
+  with no violation after its third round, but its setup fails: -295.4 ps
+  at SS and -135.1 ps at FF on the W outputs, 51 endpoints below 0 at SS
+  (41 `m_axi_wdata` outputs, ten scan paths). On each a single net, routed
+  3 to 6 times the span of its pins, takes 200 to 504 ps; 63 long nets of
+  the revision are routed over three times their span, against 5 in the
+  base, all from the first routing round, whose global route sees the
+  held wires as usage. The ready budgets themselves are met on the
+  script's extraction (`wready` 625 ps: setup +10.3 ps SS, +204.0 ps FF,
+  hold +113.4 ps SS, +61.3 ps FF; `rready` and `bready` 650 ps: setup
+  +360.8 and +322.3 ps SS), and 5.57% of the base's instances are added
+  or moved; none of this is a sign-off figure. Its sign-off run, stopped when the top
+  changed, had failed `electrical` (59 pins over the 320 ps slew limit,
+  worst 1.53 ns) and `slack` (46 of 396 outputs and 5 other endpoints
+  below 0 at SS) and passed `frozen`, `routing`, `lvs` and 12 other checks
+  before it was stopped (runs/sixteenth_pass.rst). The kept-net rule
+  matches one net of the new top (`_01363_`, read with the script's own
+  rule procedure on its routed database); a run there is the next step,
+  with a cure for the detours.
+  Release 1.0's kept-net list stands in eco/release_1.0/keep_nets.txt,
+  read by `make eco` at d42a369.
+- `make signoff` from a clean checkout and `signoff run --release` have not
+  run on the mended RTL; `make handoff-base` has (778 MB, no error). The
+  gather's tree stage, run again by make, wrote a different database: its
+  two logs agree line for line up to the mirroring pass after the last
+  legalization, which mirrored 13,314 cells in one run and 13,312 in the
+  other (runs/sixteenth_pass.rst), the effect for which the top already
+  leaves that pass out. So `make` would route the gather again; the top of
+  this pass was built with `make -o build/gre_gather/6_final.gds -o
+  build/gre_tile/6_final.gds`. Leaving the pass out at the partitions
+  changes every layout and is not done yet.
 - In the top's netlist the AR buffer's flops are numbered by their place
   among the non-constant bits (`entry[0][2]` holds `araddr[5]`), so a
   reader who goes by name is misled, and sign-off's RTL comparison rests on
