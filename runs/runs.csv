@@ -116,3 +116,7 @@ giau_gre_eco,eco-keep-r_data67,revision round 2 (6_final.def 3717d7db; W outputs
 giau_gre,partition-late-balance,6_1_grt (balance ends at 594.8 ps on the estimate),24.7,0,16.3,0,,,b6d795d
 giau_gre,partition-late-balance,6_final (6_final.def ddb0d9cc),94.6,0,15.3,,0,,b6d795d
 giau_gre,partition-late-balance,flat timing (PASS: clk insertion 592.3 ps at SS; skew 86.2 SS / 92.9 FF),58.5,0,5.9,,,,b6d795d
+giau_gre_eco,eco17-longfirst,revision round 0 (long nets first for every freed net; stopped after 7 of 20 iterations),,,,,1643,,3087776
+giau_gre_eco,eco17-hidden,revision round 0 (REVISION_SEE_HELD=0 at 4 threads; stopped after 10 of 20 iterations),,,,,1020,,3087776
+giau_gre_eco,eco17-repair,revision round 0 (56 detoured nets routed again on M2 and up; stopped after 11 of 20 iterations),,,,,540,,eb3d658
+giau_gre_eco,eco17-control,revision one round (REVISION_DETOUR=1000 REVISION_ROUNDS=1 at 6 threads; W outputs fail setup; 60 nets over 3x span),-418.4,-9137.2,-4.7,,39,,eb3d658

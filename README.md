@@ -32,13 +32,17 @@ on it: clk insertion 592.3 ps at SS (limit 595 ps), skew 86.2 ps at SS and
 checks) and gather (28) in the fifteenth pass, the new top (29 checks,
 setup +97.3 ps, hold +15.3 ps, throughput 91.1%) in the sixteenth, with
 scan shift, the reset simulation and the layout targets passing. It is
-**not signed off as a whole**: the second revision was rebuilt in this pass on the previous top
-(e5547fc3), with one kept net; it routes with no violation but misses setup
-by 295.4 ps at SS on its W outputs, whose long nets the router sent round
-the pin band, and it has not been made again on the new top; `make
-signoff` from a clean checkout has not run on these scripts, and would
-route the gather again, since its tree stage's mirroring pass did not come
-out the same when run again (see Open). The release-1.0 rows of the table
+**not signed off as a whole**: the second revision has no layout on the
+new top. The script's global route sends the W nets round the crowded pin
+band, so they miss setup (418.4 ps at SS on its extraction, run
+eco17-control); four cures of the guides took the nets straight and the
+detailed router then did not converge in its first round
+(runs/seventeenth_pass.rst). `make signoff` from a clean checkout has not
+run on these scripts, and would route the gather again, since its tree
+stage's mirroring pass did not come out the same when run again (see
+Open). The figures of this paragraph and of the table "Mended RTL" come
+from the layouts named there; the seventeenth pass's runs used the
+scripts of 3087776 to 0a3fd1e. The release-1.0 rows of the table
 "Targets and results" and the paragraph below describe the layouts of
 release 1.0, whose RTL has the defects above.
 
@@ -99,13 +103,13 @@ and own checks of the fifteenth pass with the settings of e8b0275
 | `signoff run --record` | **SIGNOFF PASS**, 29 checks | **SIGNOFF PASS**, 28 checks | **SIGNOFF PASS**, 29 checks |
 | Sign-off setup, SS / FF | +58.5 / +274.0 ps | +75.2 / +261.0 ps | +97.3 ps, worst of both corners (flow's own: +94.6 / +365.4 ps) |
 | Sign-off hold, SS / FF | +27.8 / +6.9 ps | +21.5 / +4.9 ps | +15.3 ps, worst of both corners (flow's own: +41.1 / +15.3 ps) |
-| Flat timing (`checks/flat_timing`, all levels) | | | **PASS**: clk insertion 592.3 ps at SS (limit 595 ps), skew 86.2 ps; FF 426.1 ps, skew 92.9 ps (limit 100 ps); fab_clk 186.9 ps, skew 17.1 ps at SS; setup +58.5 ps SS, +349.7 ps FF; hold +21.5 ps SS, +5.9 ps FF; shift mode passes (the previous top e5547fc3 failed at 597.1 ps). Run on the same layout with the netlist and parasitics of `signoff run --only timing`; `make check-flat` was not run again after the full sign-off |
+| Flat timing (`checks/flat_timing`, all levels) | | | **PASS**: clk insertion 592.3 ps at SS (limit 595 ps), skew 86.2 ps; FF 426.1 ps, skew 92.9 ps (limit 100 ps); fab_clk 186.9 ps, skew 17.1 ps at SS; setup +58.5 ps SS, +349.7 ps FF; hold +21.5 ps SS, +5.9 ps FF; shift mode passes (the previous top e5547fc3 failed at 597.1 ps). Run first with the netlist and parasitics of `signoff run --only timing`, then again (`checks/flat_timing`, seventeenth pass) on those of the full sign-off, with the same figures |
 | Sustained throughput (`bench_throughput_pct`) | | | 91.1% (target 90%), shared bus 88.54%, 138.37 mW |
 | Scan shift (`make check-scan`) | 800 bits, 4 chains, 0 wrong | 800 bits, 4 chains, 0 wrong | 4,800 bits, 24 chains through both partitions, 0 wrong |
 | Reset simulation (`make check-xprop`) | | | PASS, RTL and netlist |
 | Placed cells (`make check-targets`), SLVT share | 13,537, 20.7% | 31,534, 5.5% | 24,092, 6.5% |
 | Hand-off views, base (`make handoff-base`) | | | built, 778 MB, no error (runs/sixteenth_pass.rst) |
-| Second revision on this base (`flow/eco/revision.tcl` of ac512ee, layout 3717d7db) | | | routing: 0 violations after round 2, with one kept net; **setup FAILS**: -295.4 ps SS, -135.1 ps FF on the W outputs (41 `m_axi_wdata` outputs and ten scan paths below 0, each behind one net routed 3 to 6 times its span); `wready` +10.3 ps, R and B inputs +5.3 ps, `rready` +360.8 ps, `bready` +322.3 ps setup at SS against 625 and 650 ps; hold +9.1 ps FF; 5.57% of the base's 28,745 instances added or moved (script's extraction and count); not signed off (runs/sixteenth_pass.rst) |
+| Second revision on this base | | | **not made**: every run of the seventeenth pass either detoured the W nets or did not converge in routing. With the script's global route (run eco17-control, one routing round, 39 violations left) the W outputs miss setup by 418.4 ps at SS and 250.4 ps at FF, 60 long nets routed over three times their span (5 in the base); `wready` +53.4 ps, R and B inputs +37.4 ps, `rready` +314.6 ps, `bready` +284.1 ps setup at SS against 625 and 650 ps; 5.52% of the base's 29,002 instances added or moved (script's extraction and count). Guides that take the long nets straight along the band left the first routing round with 4 to 8 times the control's violations and were stopped (runs/seventeenth_pass.rst) |
 
 ## Targets and results
 
@@ -178,29 +182,26 @@ Open:
   brought the partitions' late registers in (insertion 592.3 ps, from 597.1
   ps on the previous top) and the gather's earliest register now comes at
   506.1 ps at SS (runs/sixteenth_pass.rst).
-- The second revision is not signed off on the mended base, and is not yet
-  made on its current top (ddb0d9cc). Rebuilt in this pass on the previous
-  top (e5547fc3) by `flow/eco/revision.tcl` with one kept net (`flow/eco/keep_nets.txt`: the
-  net from `r_data[67]` to its hold buffer, which the router otherwise left
-  against the VDD rail at the via stack on M3 at x = 155.1 um), it routes
-  with no violation after its third round, but its setup fails: -295.4 ps
-  at SS and -135.1 ps at FF on the W outputs, 51 endpoints below 0 at SS
-  (41 `m_axi_wdata` outputs, ten scan paths). On each a single net, routed
-  3 to 6 times the span of its pins, takes 200 to 504 ps; 63 long nets of
-  the revision are routed over three times their span, against 5 in the
-  base, all from the first routing round, whose global route sees the
-  held wires as usage. The ready budgets themselves are met on the
-  script's extraction (`wready` 625 ps: setup +10.3 ps SS, +204.0 ps FF,
-  hold +113.4 ps SS, +61.3 ps FF; `rready` and `bready` 650 ps: setup
-  +360.8 and +322.3 ps SS), and 5.57% of the base's instances are added
-  or moved; none of this is a sign-off figure. Its sign-off run, stopped when the top
-  changed, had failed `electrical` (59 pins over the 320 ps slew limit,
-  worst 1.53 ns) and `slack` (46 of 396 outputs and 5 other endpoints
-  below 0 at SS) and passed `frozen`, `routing`, `lvs` and 12 other checks
-  before it was stopped (runs/sixteenth_pass.rst). The kept-net rule
-  matches one net of the new top (`_01363_`, read with the script's own
-  rule procedure on its routed database); a run there is the next step,
-  with a cure for the detours.
+- The second revision is not signed off on the mended base and has no
+  layout on its top (ddb0d9cc). The cause is room in the pin band: the
+  new port plan takes the W nets about 100 um along the south edge, and
+  the band's 7,625 freed nets (1,179 changed, 6,446 band nets) fill it.
+  The script's global route clears the overflow by sending 56 long nets
+  round the band (guides out to x = 8 um and up to y = 110 um); they are
+  routed 3 to 6 times their span, and the W outputs miss setup by 418.4 ps
+  at SS on the script's extraction (run eco17-control). Three cures of the
+  guides were tried in the seventeenth pass: long nets first for every
+  freed net, long nets first with the held wires hidden, and the detoured
+  nets routed again alone (on M2 and up, then on M4 and up). Each takes the
+  long nets straight, and each left the first routing round with four to
+  eight times the control's violations (964 to 2,131 against 242 after
+  the fourth iteration) (runs/seventeenth_pass.rst). The next step is room
+  rather than guides: tracks kept free for the revision in the base's
+  band, which needs the top routed again and signed off, then the
+  revision and its sign-off. The script now routes the detoured nets again
+  on M4 and up by default (`REVISION_DETOUR`); the ready budgets stand at
+  625 and 650 ps in both SDCs and the limits and are not met in any run
+  (the W outputs fail), so the item stays open.
   Release 1.0's kept-net list stands in eco/release_1.0/keep_nets.txt,
   read by `make eco` at d42a369.
 - `make signoff` from a clean checkout and `signoff run --release` have not
