@@ -120,3 +120,4 @@ giau_gre_eco,eco17-longfirst,revision round 0 (long nets first for every freed n
 giau_gre_eco,eco17-hidden,revision round 0 (REVISION_SEE_HELD=0 at 4 threads; stopped after 10 of 20 iterations),,,,,1020,,3087776
 giau_gre_eco,eco17-repair,revision round 0 (56 detoured nets routed again on M2 and up; stopped after 11 of 20 iterations),,,,,540,,eb3d658
 giau_gre_eco,eco17-control,revision one round (REVISION_DETOUR=1000 REVISION_ROUNDS=1 at 6 threads; W outputs fail setup; 60 nets over 3x span),-418.4,-9137.2,-4.7,,39,,eb3d658
+giau_gre_eco,eco17-repair-m4,revision round 0 (56 detoured nets routed again on M4 and up; stopped after 14 of 20 iterations),,,,,274,,0a3fd1e

@@ -49,7 +49,7 @@ eco17-hidden        long nets first, held wires hidden (REVISION_SEE_HELD=0), 4 
                     threads
 eco17-repair        one route, 56 detoured nets again alone, M2/M3 cut 0.6         5,377 2,421 2,294 1,120 949 884 783 739 657 621 540 (stopped)
 eco17-control       one route, no repair (REVISION_DETOUR=1000), 6 threads          5,043 1,570 1,379 242 69 44 42 42 9 9 15 4 10 ...
-eco17-repair-m4     one route, 56 detoured nets again alone on M4 to M7            5,530 2,453 2,137 964 ...
+eco17-repair-m4     one route, 56 detoured nets again alone on M4 to M7            5,530 2,453 2,137 964 838 772 724 666 612 586 438 398 351 274 (stopped)
 ==================  ============================================================  =================================================
 
 The control follows the previous run on the old top (4,817 1,663 1,497
@@ -60,7 +60,8 @@ nets' guides lay 2,592 um on M2 and 1,528 um on M3, though those layers
 were cut by 0.6: with every other freed net set aside, the route saw the
 band's lower layers empty. eco17-repair-m4 keeps them to M4 and above
 (3,846 um on M4, 1,576 on M5, 373 on M6, 74 on M7 in a trial on the
-control's database) and reads nearly as eco17-repair. So the band has no
+control's database) and reads nearly as eco17-repair; it was stopped after 14 of its 20
+iterations at 274 violations, when the session had to end. So the band has no
 room for the long nets' straight routes on any layer while its 7,625
 freed nets are routed at the same time; the detours are the global
 router's answer to a real shortage, and curing them needs room, not
