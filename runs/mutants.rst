@@ -133,3 +133,34 @@ watchdog's 50 us.
 ``signoff run signoff/giau_gre.toml --only bench,mutants,coverage`` on this
 bench: 28 of 30 and 16 of 20, bench 15 of 15 items, coverage 3 of 3 items,
 sustained throughput 91.1%.
+
+
+A lost reset in the tile's write stage
+--------------------------------------
+
+With the reset of ``s5_valid`` in ``gre_tile`` left out, every bench run
+passed. The flop then keeps its value through ``rst_n``; if a tile holds an
+eviction in its write stage when the reset arrives, the tile sends that
+result once more after the release, the evictor queues it, and a W beat
+leaves the port with no job running. The bench starts from zeros, and its
+resets in traffic fell at random points, none inside that window of four
+cycles per row.
+
+``reset_clk`` now runs a one-row job with a fixed read latency of 8 cycles,
+measures the cycles from its first read to its first W beat, and then asserts
+``rst_n`` once in each of those cycles and four more (100 resets with
+signoff's seed), a new job each time. The scoreboard fails on any W beat
+while no job runs. On a scratch copy of the RTL with that reset removed
+(outside the repository), ``reset_clk`` failed at seeds 1 to 8 with 4 errors
+each, "W beat with no job running", one for each reset that met the row's
+four eviction results in the write stage; the RTL as written passed
+``reset_clk`` at seeds 1 to 8 and all eleven runs at seeds 1 to 4.
+``reset_clk`` now takes 41 us of simulated time, against its watchdog's
+60 us.
+
+``signoff run signoff/giau_gre.toml --only lock,design,bench,mutants,coverage``
+on this bench: bench 15 of 15 items, mutants 28 of 30 and 16 of 20 with the
+same six survivors, coverage 3 of 3 items (lines 100%, branches 99.83%),
+sustained throughput 91.1%. The gate-level runs (gatesim) have not run on
+this bench, since they need the routed netlists, which this change did not
+rebuild.

@@ -1945,10 +1945,64 @@ module giau_gre_tb;
       await_job(tag, 60_000.0);
       check_idle_registers();
 
+      // rst_n in each cycle of a one-row job
+      reset_each_cycle_of_a_row();
+
       // rst_n alone while responses wait behind rsp_ready low, at eight phases against fab_clk
       for (int phase = 0; phase < 8; phase++)
         reset_with_responses_waiting(phase);
       read_register(REG_ID, value);
+      check_idle_registers();
+    endtask
+
+    // rst_n in each cycle of a one-row job, from its first read to four cycles after its first W beat. With a fixed
+    // read latency the job repeats cycle for cycle, so the resets meet every stage of the row's accumulation, its
+    // eviction reads in the tiles and its write queue once each. No AW, W or response of the cut job may follow
+    // (the scoreboard fails on a W beat with no job running), and the next job must write its row in whole bursts.
+    task automatic reset_each_cycle_of_a_row();
+      int degrees [$];
+      logic [7:0] tag;
+      int saved_latency_min, saved_latency_max;
+      int span;
+      saved_latency_min = u_memory.latency_min;
+      saved_latency_max = u_memory.latency_max;
+      u_memory.latency_min = 8;
+      u_memory.latency_max = 8;
+      degrees = '{1};
+      void'(random_graph(32'h0060_0000, 32'h0061_0000, 32'h0062_0000, 32'h0100_0000, 0, degrees, 16));
+
+      // The undisturbed job gives the span from its first read to its first W beat
+      set_bases(32'h0060_0000, 32'h0061_0000, 32'h0062_0000, 32'h0100_0000, 32'h0200_0000);
+      tag = send_job(0, 1);
+      while (!u_scoreboard.seen_ar)
+        @(posedge clk);
+      span = 0;
+      while (!wvalid && span < 2000) begin
+        @(posedge clk);
+        span++;
+      end
+      if (!wvalid)
+        fail("reset_clk: no W beat of the one-row job within 2000 cycles of its first read");
+      await_job(tag, 20_000.0);
+      note($sformatf("reset_clk: rst_n in each of the %0d cycles from a one-row job's first read to after its first W beat",
+                     span + 5));
+      for (int point = 0; point <= span + 4; point++) begin
+        set_bases(32'h0060_0000, 32'h0061_0000, 32'h0062_0000, 32'h0100_0000, 32'h0200_0000);
+        void'(send_job(0, 1));
+        while (!u_scoreboard.seen_ar)
+          @(posedge clk);
+        wait_clk(point);
+        #(0.05 + random_ns(period_ns - 0.1));
+        pulse_reset(1, 0, reset_ns);
+        settle(20.0);
+      end
+      u_memory.latency_min = saved_latency_min;
+      u_memory.latency_max = saved_latency_max;
+
+      // The engine works after them
+      set_bases(32'h0060_0000, 32'h0061_0000, 32'h0062_0000, 32'h0100_0000, 32'h0200_0000);
+      tag = send_job(0, 1);
+      await_job(tag, 20_000.0);
       check_idle_registers();
     endtask
 

@@ -426,6 +426,8 @@ module gre_scoreboard
         end
       end
       if (wvalid && wready) begin
+        if (!active)
+          fail("W beat with no job running");
         write_beats.push_back(wdata);
         job_w_beats++;
       end
