@@ -138,8 +138,9 @@ sustained throughput 91.1%.
 A lost reset in the tile's write stage
 --------------------------------------
 
-With the reset of ``s5_valid`` in ``gre_tile`` left out, every bench run
-passed. The flop then keeps its value through ``rst_n``; if a tile holds an
+With the reset of ``s5_valid`` in ``gre_tile`` left out, all eleven runs of
+the bench of 3794ddf passed at signoff's seed (run here on a scratch copy of
+the RTL). The flop then keeps its value through ``rst_n``; if a tile holds an
 eviction in its write stage when the reset arrives, the tile sends that
 result once more after the release, the evictor queues it, and a W beat
 leaves the port with no job running. The bench starts from zeros, and its

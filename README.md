@@ -117,9 +117,9 @@ and own checks of the fifteenth pass with the settings of e8b0275
 |---|---|---|---|
 | Sustained throughput (`bench_throughput_pct`) | at least 90% of one row per 4 cycles | 91.10% (91.36% before the bench's clock phase was drawn from the seed) | `signoff run signoff/giau_gre.toml`, top of 5f043a2 (RTL of 60c25f5) |
 | Shared-bus throughput (no target) | ceiling 87.4% at degree 24 (specification, Throughput) | 88.54% | same |
-| Bench runs on RTL and on the routed netlists (gatesim) | all pass | 11 of 11 on RTL; gate-level runs (gatesim) pass at every level | same for the top; the partitions' runs at 7142846 |
+| Bench runs on RTL and on the routed netlists (gatesim) | all pass | 11 of 11 on RTL, also with the bench of 573ba2d (`reset_clk` resets in each cycle of a one-row job); gate-level runs (gatesim) pass at every level on the earlier bench, and have not run on the bench of 573ba2d | same for the top; the partitions' runs at 7142846; the RTL runs of 573ba2d in runs/mutants.rst |
 | Coverage, lines and branches | 90% | passed (3 of 3 items) | same |
-| Mutants, all and control draws | 26 of 30, 14 of 20 | 28 of 30, 16 of 20; of the six survivors, three are proved invisible at the ports, one is never reached (proved invariants, argued bound), two are argued by reading | `signoff run --only bench,mutants,coverage`, bench of 13bbb8c, see runs/mutants.rst |
+| Mutants, all and control draws | 26 of 30, 14 of 20 | 28 of 30, 16 of 20; of the six survivors, three are proved invisible at the ports, one is never reached (proved invariants, argued bound), two are argued by reading | `signoff run --only bench,mutants,coverage`, bench of 13bbb8c, and the same figures with the bench of 573ba2d (branches 99.83%), see runs/mutants.rst |
 | Cells at first synthesis | planned about 126,000 (tile 24,000, gather 19,000, top 11,000); corrected estimate 108,300 after routing (tile 13,500, gather 31,300, top 23,000), see the specification's Throughput section | 94,303 (tile 13,368, gather 27,212, top 13,619) | `make synth-*`, 6e039f1 |
 | Outline fixed at RTL freeze (goals) | top 324.432 x 206.52 um, tile 98.064 x 91.26 um, gather 94.824 x 125.55 um | met at every level (`goals`: die area, width and height) | `signoff run`, 7142846 (partitions), 5f043a2 (top) |
 | Scan flops clocked in sign-off's shift mode | every scan flop timed | tile 979 of 979, gather 6,058 of 6,058, top 4,959 of 4,959 at SS and FF (10, 2,196 and 2,080 with scan_en held) | `runs/scan_clocks.tcl` on the sign-off netlists, 7142846 (runs/seventh_pass.rst) |
@@ -255,7 +255,13 @@ Open:
   keeps the 256 slots of the specification; the bench reaches slots 0 to 85
   twice and fails on a first-touch clear broken for slot 80 or for slots 64
   and up.
-- `signoff/pending` is empty: every sign-off run of the mended base passes.
+- `signoff/pending` holds two rows, both of the second revision
+  (`giau_gre_eco:slack` and `giau_gre_eco:electrical`); every sign-off run
+  of the mended base passes.
+- The gate-level runs (gatesim) have not run on the bench of 573ba2d,
+  whose `reset_clk` resets the engine in each cycle of a one-row job; they
+  need the routed netlists, and the layouts were not rebuilt for a bench
+  change.
 
 Noted and left as it is: global routing puts leaf clock nets on M2 and M3,
 since OpenROAD limits only clock nets that drive no register to the clock
